@@ -1,0 +1,271 @@
+Rata-BP specification
+=====================
+
+Rata-BP backprojects ramp-filtered parallel-beam projections onto a polar grid
+and resamples the grid onto a 512 by 512 slice. The top level ``rata_bp``
+computes one detector index and weight each cycle and broadcasts it to 32 view
+lanes, held eight at a time by four identical hardened partitions
+``bp_partition`` (instances ``u_part0`` to ``u_part3``, west to east). A lane
+interpolates its own view at that index and adds the value to a partial sum
+that moves one lane per cycle, so that every voxel leaves ``u_part3`` carrying
+the sum of 32 views. The top accumulates these sums into a band of four radii
+and, once the band has seen all 512 views, resamples the band onto its annulus
+of the slice. The ports and registers are in the interface document; this
+document gives the arithmetic, the schedule and the implementation.
+
+The sizing parameter ``LANES`` (lanes per partition) is 8. The design also
+builds at 4, with one SRAM pair per partition and 32 batches of 16 views, but
+only 8 is signed off.
+
+Arithmetic
+----------
+
+Everything below is exact integer arithmetic. ``>>`` is an arithmetic shift
+right (floor division by a power of two) and ``&`` a bitwise AND on two's
+complement values. The reference model in ``model/rata_model.py`` implements
+exactly these steps, and the testbench compares the RTL with it bit for bit.
+
+Cosine table
+~~~~~~~~~~~~
+
+Software writes ``COS[i]`` for i = 0 to 255. The intended content is
+``T[i] = round(65536 cos(2π i / 1024))``, so ``T[0]`` = 65536. Only bits 16:0 of
+a word are used. For an angle offset k (0 to 1,023), with ``q = k >> 8`` and
+``m = k & 255``, the signed cosine c(k) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - table address
+     - c(k)
+   * - 0
+     - m
+     - T[m]
+   * - 1
+     - 256 - m
+     - -T[256 - m], and 0 when m = 0
+   * - 2
+     - m
+     - -T[m]
+   * - 3
+     - 256 - m
+     - T[256 - m], and 0 when m = 0
+
+Index and weight
+~~~~~~~~~~~~~~~~
+
+For a voxel at radius r (0 to 255) and a lane at angle offset k:
+
+.. code-block:: text
+
+   t  = r * c(k) + 16744448          (255.5 * 65536)
+   i0 = (t >> 16) & 511              detector index, 9 bits
+   w  = (t >> 8) & 255               weight, 8 bits
+
+With the intended table, t lies in [0.49, 510.51] times 65536, so i0 is at most
+510. For another table content, channel i0 + 1 is taken modulo 512.
+
+Lane value
+~~~~~~~~~~
+
+With x0 the sample at channel i0 and x1 the sample at channel (i0 + 1) mod 512
+of the lane's view:
+
+.. code-block:: text
+
+   d  = x1 - x0                      17-bit signed
+   p  = x0 * 256 + d * w             24-bit signed, 8 fraction bits
+   v  = (p + 1) >> 1                 23-bit signed, 7 fraction bits
+
+v lies in [-2\ :sup:`22`, 2\ :sup:`22` - 128], so the sum of 512 values lies in
+[-2\ :sup:`31`, 2\ :sup:`31` - 2\ :sup:`16`] and fits a signed 32-bit word
+exactly. No partial sum or band sum can overflow.
+
+Band sums
+~~~~~~~~~
+
+View v (0 to 511) lies at angle ``v π / 512`` and grid angle j (0 to 1,023) at
+``j 2π / 1024``, so the offset between them is ``k = (j - v) mod 1024``. The
+band sum of voxel (r, j) is
+
+.. code-block:: text
+
+   S(r, j) = sum over v = 0 .. 511 of v_lane(x_v, i0(r, k), w(r, k))
+
+in 32-bit two's complement. The order of the additions does not change S.
+
+Resampling
+~~~~~~~~~~
+
+For pixel (x, y), ``U = 2x - 511`` and ``V = 2y - 511`` (odd, |U|, |V| ≤ 511) and
+``Q = U² + V²``. The pixel belongs to band b when
+``(8b - 1)² ≤ Q < (8b + 7)²`` (lower bound 0 for b = 0) and lies outside the
+slice's circle when ``Q ≥ 511²``; outside pixels are zero.
+
+Polar coordinates come from a 14-step vectoring CORDIC:
+
+.. code-block:: text
+
+   if U < 0:  X = -U << 6,  Y = -V << 6,  Z = 32768
+   else:      X =  U << 6,  Y =  V << 6,  Z = 0
+   for i in 0 .. 13:
+       if Y >= 0:  X, Y, Z = X + (Y >> i), Y - (X >> i), Z + A[i]
+       else:       X, Y, Z = X - (Y >> i), Y + (X >> i), Z - A[i]
+   phi   = Z & 65535                 angle in units of 2π / 65536
+   rho64 = (X * 19898 + 32768) >> 16 radius in units of 1/64 pixel
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1``
+(``round(65536 atan(2^-i) / 2π)``) and 19898 = ``round(65536 / (2 K))``, K being
+the gain of 14 steps. Both updates of a step use the X and Y from before the
+step.
+
+The radius and angle cells and weights are
+
+.. code-block:: text
+
+   ri = min(max(rho64 >> 6, 4b), 4b + 2)
+   fr = rho64 - 64 * ri              signed; -32 .. 95 inside the band
+   ji = phi >> 6,  j1 = (ji + 1) & 1023,  fa = phi & 63
+
+and the pixel value is
+
+.. code-block:: text
+
+   A0 = S(ri,   ji) * (64 - fa) + S(ri,   j1) * fa
+   A1 = S(ri+1, ji) * (64 - fa) + S(ri+1, j1) * fa
+   P  = A0 * (64 - fr) + A1 * fr
+   value = saturate_32((P + 2048) >> 12)
+
+Inside [4b, 4b + 3] this is bilinear interpolation. In the half-radius margins
+at each edge of a band, ``fr`` runs below 0 or above 64 and the radial weight
+extrapolates from the two edge radii, because the band store holds no fifth
+radius. The error of this approximation against bilinear interpolation over the
+full polar grid is given under `Accuracy`_.
+
+Data flow and schedule
+----------------------
+
+Chain
+~~~~~
+
+Lane L (0 to 31, west to east; lane l of partition p is L = 8p + l) holds view
+``v = 32q + 31 - L`` of batch q. A voxel that enters lane 0 in slot n reaches lane
+L in slot n + L. One angle offset counter k, in ``bp_sweep``, advances by one in
+every slot, that is in every cycle that is not a write slot. A voxel that enters
+in a slot with offset k has grid angle ``j = (k + 32q + 31) mod 1024``; at lane L
+it needs offset ``j - v = k + L``, which is the counter's value when it gets
+there. One cosine read per cycle therefore serves all 32 lanes.
+
+Every partition receives the index broadcast with the same latency. The
+broadcast carries two index and weight pairs, one computed with the radius of
+the current even segment and one with the odd, from the same c(k).
+
+Sweep
+~~~~~
+
+The loop nest is band (``BAND_FIRST`` to ``BAND_LAST``), batch (16), radius
+(4b to 4b+3), angle (1,024 slots). One radius of one batch is a segment;
+segments alternate in parity because a batch has four. Between two segments of
+a band the sweep leaves three empty slots, during which k keeps advancing. The
+four lanes of a pair read one SRAM word per slot, and the gap guarantees that
+they never hold voxels of two segments at once. A batch starts only when its
+views are loaded; until then the sweep sends empty slots.
+
+Look-ahead tags
+~~~~~~~~~~~~~~~
+
+A lane's SRAM read is issued six cycles before its partial sum arrives, so the
+tags that steer the read (valid, segment parity, half) travel on their own chain,
+seven slots ahead of the partial sum (interface document, partition ports).
+The same tags drive each lane's clock gate.
+
+Loads and write slots
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition stages one even-channel and one odd-channel beat. After every
+eight accepted beats ``bp_sweep`` inserts a write slot: ``idx_hold`` rises, the
+chain holds for one cycle, and all 16 view SRAMs write their staged words at
+address ``{half, channel / 2}``. The hold reaches the band accumulator eight
+cycles later, when ``u_part3``'s partial sum repeats, and freezes its whole
+read, add and write pipeline for that cycle. Batch q reads half q mod 2 of every
+view SRAM while batch q+1 is written into the other half; a half is loaded only
+after the batch that read it has finished.
+
+Band accumulation
+~~~~~~~~~~~~~~~~~
+
+The band store is four 512x64 SRAMs. Voxel (r, j) of band b lives in bank
+``2 (r mod 2) + (j mod 2)`` at address ``j >> 1``, in bits 31:0 for r = 4b or
+4b+1 and 63:32 for 4b+2 or 4b+3. Accumulation is a read, an add and a write of
+the whole word for every voxel. The read-to-write distance in slots is odd, so a
+read and a write never meet in one bank: within a segment j alternates in
+parity, and across a segment change the radius does. The first batch of a band
+writes without adding.
+
+Resampling
+~~~~~~~~~~
+
+Resampling of band b starts when the band's last voxel has been written. The
+resampler walks the annulus row by row with the exact tests on Q, computes
+(rho64, phi) with the CORDIC above, reads one word from each bank (one pixel per
+cycle), and interpolates. The next band's first batch loads meanwhile, and its
+accumulation starts when the resampling has finished.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, for one slice
+     - Cycles
+   * - accumulation, 64 x 16 x 4 x 1,024
+     - 4,194,304
+   * - empty slots between segments, 3 x 4 x 1,024
+     - 12,288
+   * - write slots, 256 a batch, less those of each band's first batch
+     - 245,760
+   * - first-batch loads of bands 1 to 22 that outlast the resampling before them
+     - about 24,000
+   * - chain and accumulator drain at each band end, about 40
+     - 2,560
+   * - resampling, one pixel a cycle inside ρ = 255.5
+     - 205,012
+   * - total
+     - about 4.68 million
+
+Band 32 alone, from its first voxel to its last pixel, takes about 72,800
+cycles for 512 x 4,096 updates, which is 28.8 updates per cycle. The goal is
+28.5.
+
+Accuracy
+--------
+
+To be measured by the reference model (``model/rata_model.py --accuracy``) on
+the phantom case.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (8 ns) and ``apb_pclk`` (20 ns) are asynchronous in mode ``func``. Each
+APB access crosses into the core by a request and acknowledge handshake through
+two-flop synchronisers; the address, data and direction are held stable while
+the request is high. Crossing paths are bounded by ``set_max_delay`` of one core
+period with ``set_false_path -hold``. Each domain has its own reset
+synchroniser, with asynchronous assertion and synchronous release. The core
+reset is also synchronised into the APB domain, where it clears the request
+register and makes every access complete with ``pslverr``.
+
+Every flip-flop is a scan flip-flop. A partition has four chains and the top
+eight. In mode ``shift`` both clock ports carry the 25 MHz tester clock and are
+timed as one clock. ``test_mode`` forces every clock gate open and holds the
+resets inactive. No chain ends on a synchroniser's first stage.
+
+Every SRAM wrapper clocks its macro on the falling edge of ``clk``: address,
+data and controls come from rising-edge registers half a cycle earlier, which
+leaves about 3 ns of hold margin without buffers. Read data is captured at the
+macro's next falling edge, 8 ns after the read, by a register at its pins, and
+passed on to a rising-edge register. No multicycle exception covers this path.
+A_DLY is tied high, the bit mask is tied to all ones, and the BIST ports are tied
+inactive.
