@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was checked against concrete cases before any RTL was written. Each
+row gives a case that fails on the unreviewed plan, how serious it is, what the
+design does about it, and the test or run that shows the fix. The first eight
+rows come from the review of the architecture plan, the last four from a second
+reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a change from radius 100 to 101 at offset 0, one cycle after the first
+       new voxel enters, lanes 0 and 1 want odd address 178 and lanes 2 and 3
+       want 177 from the same single-port SRAM. About 48 lane updates go wrong at
+       each of the 4,096 segment changes of a slice.
+     - high
+     - Three empty slots between segments while the angle offset keeps
+       advancing, so the four lanes of a pair never hold two segments
+       (specification, Sweep).
+     - testbench runs ``changes`` and ``workload``, every pixel against the model
+   * - R2
+     - Read-steering tags carried with the partial sum arrive five cycles after
+       the lane had to issue its read, so lane 8 reads the previous batch's half
+       for the first voxels of a batch, and P0 has no upstream at all.
+     - high
+     - A separate three-bit tag chain (valid, segment parity, half) runs seven
+       slots ahead of the partial sum, fed early by the top; the lane clock
+       gates use it (interface, Partition ports).
+     - ``changes``, ``workload``, ``band0``, ``band63``; mutants on the tag chain
+   * - R3
+     - Voxels leave P3 in cycles 100, 102, 103 and 104 with a write slot in 101.
+       Following the valid bit adds voxel 10 twice; treating 101 as an empty slot
+       puts a read and a write in one bank in cycles 102 and 103.
+     - high
+     - The hold reaches the band accumulator eight cycles after ``idx_hold`` and
+       freezes its whole read-add-write pipeline for that cycle. The
+       read-to-write distance is odd in slots.
+     - every run with write slots; RTL assertions in the band accumulator that no
+       bank is read and written in one cycle and that no frozen cycle carries a
+       voxel
+   * - R4
+     - Software writes D to A. The core's first synchroniser stage takes the
+       request, then ``apb_presetn`` clears the address and data registers, and
+       the core writes 0 to address 0.
+     - high
+     - Holding registers outside the APB reset, request cleared only by the
+       acknowledge or the core reset, and no new access until the request and the
+       synchronised acknowledge are both low.
+     - ``apb_reset`` and ``core_reset``
+   * - R5
+     - With 8 fraction bits a 16-bit sample is 24 bits, and 512 views of -32,768
+       sum to -2\ :sup:`32`, which wraps to 0.
+     - medium
+     - Each lane rounds its value to 7 fraction bits before the chain add, so 512
+       full-scale values fit a signed 32-bit word exactly.
+     - ``pos_full`` and ``neg_full``; the model's self-test
+   * - R6
+     - Hold at the SRAM inputs at the slow corner (A_DIN 0.99 ns, A_ADDR 0.85 ns
+       against 0.32 ns of clock to output) would take about six buffers a bit,
+       3.2% of a partition's cell area.
+     - medium
+     - Every SRAM wrapper clocks its macro on the falling edge, which leaves
+       about 3 ns of hold margin.
+     - hold at the slow and fast corners; the hold-buffer area script
+   * - R7
+     - Upright SRAMs leave 47 um logic columns with 196 tracks on Metal2 and
+       Metal4 against at least 218 nets a pair needs every cycle.
+     - high
+     - The SRAMs lie flat in pairs facing a logic row that holds the pair's four
+       lanes, with a 76 um side strip for the vertical nets.
+     - partition placement and global route without overflow; the floorplan check
+       script
+   * - R8
+     - A 360 um top strip on a 3,620 um die leaves 0.653 mm2 after its SRAMs, so
+       0.56 mm2 of cells is 86%, not the 62% the plan claimed.
+     - high
+     - The strip is sized from the top's measured cell area, about 420 um, and
+       utilisation counts only placeable area.
+     - the utilisation script at each level's placement
+   * - S1
+     - Read data of an SRAM clocked at the falling edge and captured at the next
+       rising edge 1.5 cycles later is taken 4 ns after the next read has been
+       clocked, so at the fast corner the register takes the next word. A
+       two-cycle exception would hide this.
+     - high
+     - Every wrapper captures read data at the macro's next falling edge in a
+       register at its pins and passes it to a rising-edge register. No
+       multicycle exception covers the path.
+     - sign-off setup and hold at both corners without exceptions; gate-level
+       simulation of the bench
+   * - S2
+     - A write that raises the request as ``rst_n`` asserts completes with
+       ``pslverr``, but the request stays high and the core performs the write
+       after its reset ends. A request flop that powers up high writes random
+       data.
+     - high
+     - The request register is cleared asynchronously by the core reset
+       synchronised into the APB domain, never by ``apb_presetn``, and an access
+       pending at that moment completes with ``pslverr``.
+     - ``core_reset``; four-state simulation from an unknown start
+   * - S3
+     - After an APB reset the acknowledge synchroniser can still read low while
+       the old request is high, so a new access overwrites the holding registers
+       and is completed by the old acknowledge.
+     - high
+     - A new access is accepted only when the request and the synchronised
+       acknowledge are both low, and the acknowledge synchroniser is not reset by
+       ``apb_presetn``.
+     - ``apb_reset``, with the reset swept over every phase of a handshake
+   * - S4
+     - A cosine-table read over APB during a slice takes the single-port table in
+       a cycle in which the sweep reads it, so one index broadcast is wrong or
+       the APB read returns the sweep's word.
+     - high
+     - A table access while ``BUSY`` is 1 completes with ``pslverr`` and never
+       reaches the table.
+     - ``regs``, with one table read and one table write during a run
