@@ -63,7 +63,7 @@ For a voxel at radius r (0 to 255) and a lane at angle offset k:
    i0 = (t >> 16) & 511              detector index, 9 bits
    w  = (t >> 8) & 255               weight, 8 bits
 
-With the intended table, t lies in [0.49, 510.51] times 65536, so i0 is at most
+With the intended table, t lies in [0.5, 510.5] times 65536, so i0 is at most
 510. For another table content, channel i0 + 1 is taken modulo 512.
 
 Lane value
@@ -125,7 +125,7 @@ The radius and angle cells and weights are
 .. code-block:: text
 
    ri = min(max(rho64 >> 6, 4b), 4b + 2)
-   fr = rho64 - 64 * ri              signed; -32 .. 95 inside the band
+   fr = rho64 - 64 * ri              signed; -33 .. 97 with this CORDIC
    ji = phi >> 6,  j1 = (ji + 1) & 1023,  fa = phi & 63
 
 and the pixel value is
@@ -242,8 +242,36 @@ cycles for 512 x 4,096 updates, which is 28.8 updates per cycle. The goal is
 Accuracy
 --------
 
-To be measured by the reference model (``model/rata_model.py --accuracy``) on
-the phantom case.
+The band-edge extrapolation was measured by the reference model
+(``python3 model/rata_model.py --accuracy``) on the phantom, against bilinear
+interpolation over the full polar grid, relative to the image's range of
+1.406e8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixels
+     - Count
+     - Largest error
+     - RMS error
+   * - in the half-radius margins
+     - 50,540
+     - 21.7%
+     - 1.48%
+   * - inside [4b, 4b + 3]
+     - 154,472
+     - 0
+     - 0
+   * - all inside ρ = 255.5
+     - 205,012
+     - 21.7%
+     - 0.73%
+
+The largest errors sit on the phantom's sharp outer rim, where extrapolation
+across an edge overshoots; 99% of pixels are within 1.8%. The reconstruction
+matches the phantom's analytic scale within 0.3%, with an RMS error of 1.6% of
+the phantom's range. The slice has 205,012 pixels inside ρ = 255.5 and 57,132
+outside.
 
 Clocks, resets and test
 -----------------------
