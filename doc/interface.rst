@@ -213,9 +213,12 @@ Registers
 ---------
 
 Registers sit in the ``clk`` domain and are reached through a request and
-acknowledge handshake from the APB slave. An access takes about four
-``apb_pclk`` cycles plus three ``clk`` cycles. Addresses not listed respond
-with ``pslverr`` and have no effect; reads of them return zero.
+acknowledge handshake from the APB slave. A register access takes five or six
+``apb_pclk`` cycles, setup phase included, and a ``COS`` access seven or eight.
+Addresses not listed respond with ``pslverr`` and have no effect, and reads of
+them return zero. Writes to read-only registers, and a ``CTRL`` write with
+``START`` at 0, complete normally and do nothing. ``RUN_CYCLES`` is cleared by
+an accepted ``START`` and stops at all ones.
 
 .. list-table::
    :header-rows: 1
@@ -280,8 +283,10 @@ and a beat or pixel in flight is lost. The SRAM contents, including the cosine
 table, are kept. After a core reset you start a new run with the projection
 stream at beat 0 of the first batch. An APB access that is waiting for the core
 when ``rst_n`` is asserted, or that starts while the core is in reset (including
-the first ``apb_pclk`` cycles after ``rst_n`` is released, until the release has
-reached the APB domain), completes with ``pslverr`` and has no effect. The
+the first ``apb_pclk`` cycle after ``rst_n`` is released, until the release has
+reached the APB domain), completes with ``pslverr``. It has no effect, with one
+exception: a ``COS`` write that had already reached the table before the reset
+stays in the table, because the table is not reset. The
 request register of the crossing is cleared by ``rst_n``, so no request
 survives a core reset.
 
