@@ -51,8 +51,8 @@ the computation once the band store is needed again.
 Register port
 -------------
 
-An APB access takes about four ``apb_pclk`` cycles plus three ``clk`` cycles,
-because it crosses into the core domain. Accesses made while the core is in
+A register access takes five or six ``apb_pclk`` cycles, and a cosine-table
+access seven or eight, because each crosses into the core domain. Accesses made while the core is in
 reset complete with ``pslverr``. The cosine table cannot be read or written
 while a run is in progress.
 
