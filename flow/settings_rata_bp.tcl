@@ -1,0 +1,89 @@
+# rata_bp layout settings
+
+set design rata_bp
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set cosine_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_masters [list $bank_master $cosine_master]
+set macro_masters $sram_masters
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# Partitions in a row along the south edge, with plain margins at both ends
+set side_margin 70.0
+set part_gap 40.0
+
+# Strip of the top's own cells along the north edge
+# Its height lets the placed cells, about 550,000 um2 with scan and repair, fill 62% of the rows left beside the SRAMs.
+set strip_gap 0.0
+set strip_height 419.58
+
+# Band banks along the north edge in the eastern part, pins facing south
+set bank_instance_pattern *
+set bank_gap 9.60
+set bank_east_margin 9.60
+
+# Cosine table above the west end of u_part2, facing north, clear of the pins of u_part1
+set cosine_instance_pattern *
+set cosine_partition 2
+set cosine_offset 4.80
+set macro_halo_x 4.80
+set macro_halo_y 3.78
+
+# Pins
+# Each partition's scan pins stand on the north edge above its side strip, because its chain ends reach
+# scan_out within the 5.2 ns port budget only over a short wire.
+set pin_groups {
+    {west strip {s_axis_proj_*}}
+    {east strip {m_axis_pix_*}}
+}
+for {set part 0} {$part < 4} {incr part} {
+    set names {}
+    foreach port {scan_in scan_out} {
+        foreach bit [list [expr {2 * $part}] [expr {2 * $part + 1}]] { lappend names "$port\\\[$bit\\\]" }
+    }
+    lappend pin_groups [list north part$part $names]
+}
+lappend pin_groups {north west *}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4 TopMetal1}
+
+# Scan
+# Top chain k runs through the top's own segment k and then into partition chain 2(k mod 2) of u_part(k/2).
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_chains [list "scan_in\[$chain\]" pin u_part[expr {$chain / 2}] "scan_in\[[expr {2 * ($chain % 2)}]\]"]
+}
+set scan_enable_port scan_en
+set synchroniser_pattern {*first_stage*}
+set scan_band 40.0
+set scan_direction columns
+
+# Power grid
+set supply_top_layer TopMetal2
+set rail_width 0.44
+set core_strap_layer TopMetal1
+set core_strap_width 2.20
+set core_strap_pitch 75.60
+set core_strap_offset 13.60
+set top_strap_width 4.00
+set top_strap_pitch 75.60
+set top_strap_offset 13.60
+set sram_strap_layer Metal5
+set sram_strap_width 2.20
+set sram_strap_pitch 12.00
+set sram_strap_offset 3.00
+
+# Placement
+set routing_layers Metal2-TopMetal1
+set layer_adjustment 0.30
+set place_density 0.70
+set place_timing_driven 1
+set port_buffer sg13g2_buf_4
+set scan_enable_buffer sg13g2_buf_8
+set setup_margin 0.05
+set target_utilisation 0.62

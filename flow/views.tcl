@@ -1,0 +1,47 @@
+# Library views and wire models
+
+set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_views $::env(KIT_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(typ) typ_1p20V_25C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+
+set tech_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_views/sg13g2_stdcell.lef
+set cell_lib $kit_views/sg13g2_stdcell_$cell_corner($corner).lib
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $kit_root/sg13g2_sram/lef/$master.lef
+    lappend macro_libs $kit_root/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+}
+
+# Add the partition's views at the top
+if {$design eq "rata_bp"} {
+    lappend macro_lefs $::env(PART_LEF)
+    if {$::env(PART_LIB) ne ""} { lappend macro_libs $::env(PART_LIB) }
+}
+
+proc read_lefs {} {
+    global tech_lef cell_lef macro_lefs
+    read_lef -tech $tech_lef
+    read_lef -library $cell_lef
+    foreach lef $macro_lefs { read_lef -library $lef }
+}
+
+proc read_libs {} {
+    global cell_lib macro_libs
+    read_liberty $cell_lib
+    foreach lib $macro_libs { read_liberty $lib }
+}
+
+proc set_wire_models {} {
+    global routing_layers layer_adjustment
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_routing_layers -signal $routing_layers -clock $routing_layers
+    set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+}
