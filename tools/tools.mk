@@ -1,0 +1,77 @@
+# Tool commands
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+# Place and route: $(PNR_RUN) SCRIPT runs one OpenROAD script and exits
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIM_RUN = $(SIM) sim
+
+# Synthesis of level $(1)
+# The estimate notes of the run are copied next to the reports, because the
+# worst slack that they give includes the wire and clock tree estimate.
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/reports
+	rm -rf $(BUILD)/$(1)/synth_stages
+	OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	LIB_FILES="$(SYNTH_LIBS_$(1))" LEF_FILES="$(SYNTH_LEFS_$(1))" \
+	RTL_FILES="$(RTL_$(1))" RTL_DEFINES="$(DEFINES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	RESET_PORTS="$(RESETS_$(1))" SDC_FILE="$(SDC_$(1))" SDC_DIR="$(SDC_DIR)" \
+	$(SYNTH) --run-record $(BUILD)/$(1)/reports/synth.run.json tools/synth.tcl $(1) \
+	    2>&1 | tee $(BUILD)/$(1)/reports/synth.log
+	grep -h -e 'FLOW-040' -e 'FLOW-042' -e 'FLOW-046' -e 'PROOF-001' \
+	    $(BUILD)/$(1)/reports/synth.log > $(BUILD)/$(1)/reports/synth_timing.txt
+	cat $(BUILD)/$(1)/reports/synth_results.txt >> $(BUILD)/$(1)/reports/synth_timing.txt
+endef
+
+# Equivalence of netlist $(2) of level $(1) with its RTL
+# The checker refuses symbolic links and inputs in its working folder, so it
+# runs in the real build folder with its inputs one folder below. The scan
+# outputs are taken off both designs and scan_en is held at 0, because scan
+# exists only in the netlist. Where the reference holds x (a read past the end
+# of an array, say), an x of the RTL may take any value in the netlist.
+EQUIV_BUDGET_S ?= 3600
+EQUIV_CLOCKS_bp_partition = clk
+EQUIV_CLOCKS_rata_bp = clk apb_pclk
+
+# The top has two clocks and its registers settle only after the reset
+# synchronisers have run, so it is compared from reset with test_mode at 0.
+EQUIV_CONSTANTS_bp_partition = scan_en: 0
+EQUIV_CONSTANTS_rata_bp = scan_en: 0, test_mode: 0
+EQUIV_EXTRA_rata_bp = "control_rule: off" "reset: {rst_n: 0, apb_presetn: 0}" "reset_cycles: 4"
+
+define check-equivalence
+	rm -rf $(EQUIV_ROOT)/$(1)/equiv
+	mkdir -p $(EQUIV_ROOT)/$(1)/equiv/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
+	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -D,$(DEFINES_$(1))) \
+	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/equiv/in/ref.found \
+	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
+	perl -0pe 's{^(module\s+$(1)\s*\()(.*?)(\)\s*;)}{my ($$h,$$p,$$t)=($$1,$$2,$$3); $$p=~s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}mse; s{^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)}{$$1wire$$2}m' \
+	    $(2) > $(EQUIV_ROOT)/$(1)/equiv/in/net.v
+	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS_$(1))),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(1)/equiv/in/ref.found && echo dont_care || echo free)" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(1)))]" \
+	    "constants: {$(EQUIV_CONSTANTS_$(1))}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	    "report_json: report.json" \
+	    "log_file: equiv.log" \
+	    $(EQUIV_EXTRA_$(1)) \
+	    > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
+	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
+endef
