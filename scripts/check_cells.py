@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Approved cell check for gate netlists"""
+
+import argparse
+import collections
+import re
+import sys
+
+KEYWORDS = {
+    "input", "output", "inout", "wire", "reg", "tri", "wand", "wor", "supply0", "supply1",
+    "assign", "parameter", "localparam", "defparam", "specify", "genvar", "integer",
+}
+
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+INSTANCE = re.compile(
+    rf"\s*({IDENTIFIER})\s*(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(?:\[[^\]]*\]\s*)?\(", re.S
+)
+
+
+def liberty_cells(path):
+    """Cell names and areas of a Liberty file."""
+    cells = {}
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', line)
+            if match:
+                name = match.group(1)
+                cells[name] = 0.0
+                continue
+            match = re.match(r"\s*area\s*:\s*([0-9.eE+-]+)", line)
+            if match and name is not None and cells[name] == 0.0:
+                cells[name] = float(match.group(1))
+    return cells
+
+
+def strip(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return re.sub(r"`[^\n]*", " ", text)
+
+
+def read_netlist(path):
+    """Map each module of the netlist to a list of (cell, instance)."""
+    with open(path) as handle:
+        text = strip(handle.read())
+    modules = {}
+    for match in re.finditer(rf"\bmodule\s+({IDENTIFIER})(.*?)\bendmodule\b", text, re.S):
+        name, body = match.group(1), match.group(2)
+        header_end = body.find(";")
+        instances = []
+        for statement in body[header_end + 1:].split(";"):
+            words = statement.split()
+            if not words or words[0] in KEYWORDS:
+                continue
+            found = INSTANCE.match(statement)
+            if found:
+                instances.append((found.group(1), found.group(2)))
+        modules[name] = instances
+    return modules
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--lib", action="append", required=True, help="restricted Liberty (repeat)")
+    parser.add_argument("--macro", action="append", default=[], help="macro allowed by name (repeat)")
+    parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of a macro, for areas")
+    parser.add_argument("--top", help="top module; default: the one no other module instantiates")
+    parser.add_argument("--report", help="write cell counts and areas to this file")
+    args = parser.parse_args()
+
+    # Load the approved cells
+    approved = {}
+    for path in args.lib:
+        approved.update(liberty_cells(path))
+    if not approved:
+        sys.exit("ERROR: no cells found in " + " ".join(args.lib))
+    areas = dict(approved)
+    for path in args.macro_lib:
+        areas.update(liberty_cells(path))
+
+    print(f"check_cells: {len(approved)} approved cells, macros {' '.join(args.macro) or 'none'}")
+    modules = read_netlist(args.netlist)
+    if not modules:
+        sys.exit(f"ERROR: {args.netlist} holds no module")
+
+    # Pick the top
+    used = {cell for instances in modules.values() for cell, _ in instances}
+    tops = [name for name in modules if name not in used]
+    top = args.top or (tops[0] if len(tops) == 1 else None)
+    if top not in modules:
+        sys.exit(f"ERROR: cannot tell the top module of {args.netlist} (candidates: {' '.join(tops)})")
+
+    # Walk the hierarchy and sort every instance
+    offenders = []
+    counts = collections.Counter()
+    pending = [(top, "")]
+    while pending:
+        module, path = pending.pop()
+        if module.startswith("sg13g2_") or module.startswith("RM_IHPSG13_"):
+            offenders.append((module, path or module, "module named like a kit cell"))
+        for cell, instance in modules[module]:
+            if cell in modules and cell not in approved:
+                pending.append((cell, f"{path}{instance}/"))
+            elif cell in approved or cell in args.macro:
+                counts[cell] += 1
+            else:
+                offenders.append((cell, path + instance, "not an approved cell"))
+
+    total = sum(counts.values())
+    if total == 0:
+        sys.exit(f"ERROR: {args.netlist} holds no cell instance under {top}")
+
+    # Write the cell report
+    if args.report:
+        buffers = sum(n for cell, n in counts.items() if cell.startswith("sg13g2_buf_"))
+        area = sum(areas.get(cell, 0.0) * n for cell, n in counts.items())
+        buffer_area = sum(areas.get(cell, 0.0) * n for cell, n in counts.items() if cell.startswith("sg13g2_buf_"))
+        macro_area = sum(areas.get(cell, 0.0) * n for cell, n in counts.items() if cell not in approved)
+        with open(args.report, "w") as handle:
+            handle.write(f"# Generated by scripts/check_cells.py from {args.netlist}\n")
+            handle.write(f"{'cell':36s} {'count':>8s} {'area_um2':>14s}\n")
+            for cell, number in sorted(counts.items()):
+                handle.write(f"{cell:36s} {number:8d} {areas.get(cell, 0.0) * number:14.1f}\n")
+            handle.write(f"\ncells                     {total:10d}\n")
+            handle.write(f"cells without buffers     {total - buffers:10d}\n")
+            handle.write(f"macros and partitions     {sum(n for c, n in counts.items() if c not in approved):10d}\n")
+            handle.write(f"area_um2                  {area:12.1f}\n")
+            handle.write(f"area_um2 without buffers  {area - buffer_area:12.1f}\n")
+            handle.write(f"standard-cell area_um2    {area - macro_area:12.1f}\n")
+            handle.write(f"  without buffers         {area - macro_area - buffer_area:12.1f}\n")
+        print(f"check_cells: report written to {args.report}")
+
+    if offenders:
+        for cell, instance, reason in sorted(offenders, key=lambda item: item[1]):
+            print(f"FAIL: {instance} is {cell}: {reason}")
+        print(f"check_cells: {len(offenders)} offending instances in {args.netlist}")
+        sys.exit(1)
+    print(f"check_cells: PASS, {total} instances under {top} in {args.netlist}")
+
+
+if __name__ == "__main__":
+    main()

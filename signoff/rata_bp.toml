@@ -1,0 +1,79 @@
+# Rata-BP backprojector top level
+
+include = "signoff/rata_bp.limits.toml"
+design = "designs/rata_bp.json"
+
+# Band store and cosine table macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Hardened partition
+# The views are written by the partition's own layout run. The top simulates
+# the partition as its RTL, so it needs no model here.
+[[macro]]
+name = "bp_partition"
+lef = "build/bp_partition/views/bp_partition.lef"
+gds = "build/bp_partition/final.gds"
+lib = { slow = "build/bp_partition/views/bp_partition_slow.lib", typical = "build/bp_partition/views/bp_partition_typ.lib", fast = "build/bp_partition/views/bp_partition_fast.lib" }
+report = "build/signoff/bp_partition/report.json"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rata_bp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rata_bp.shift.sdc"]
+
+# Scan
+# Top chain k runs through the top's own segment k and then through two
+# chains of partition k/2, which the RTL already wires from scan_in to scan_out.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the top's chain segments are added by the layout flow, not by the RTL"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_slave.request"]
+reason = "the APB request enters the core clock domain through the two-flop synchroniser u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_core.acknowledge"]
+reason = "the core's acknowledge returns to the APB clock domain through the two-flop synchroniser u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_slave.request_address", "*u_slave.request_write", "*u_slave.request_data"]
+reason = "address, direction and data are held stable while the request is high, and the core reads them only behind its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_core.response_data", "*u_core.response_error"]
+reason = "the response is held stable while the acknowledge is high, and the APB slave reads it only behind its synchronised acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode holds both reset synchronisers inactive while the chains shift"
+
+# Build results
+[files]
+synth = "build/rata_bp/synth.v"
+def = "build/rata_bp/8_final.def"
+gds = "build/rata_bp/final.gds"
