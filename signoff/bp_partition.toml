@@ -16,6 +16,54 @@ sdc = ["constraints/bp_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/bp_partition.shift.sdc"]
 
+# Port budgets
+# The chain hop is one cycle from the last lane's register in one partition to
+# lane 0's register in the next: about 2.3 ns inside the sender, 1.2 ns in the
+# channel, and 4.3 ns for the 32-bit add in the receiver. Index and load ports
+# come from top registers about 1.8 mm away and are registered at the pins.
+[[timing.port]]
+name = ["idx_*", "ld_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["psum_in_*", "tag_in_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["psum_out_*", "tag_out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Restricted views
+# The flow reads the approved-list cell LEF and the kit's technology LEF, whose
+# TopVia1 rule names differ from the sign-off command's default set.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
 # Scan
 # The RTL declares the scan ports and ties scan_out low; the flow swaps every
 # flip-flop for its scan twin and stitches the four chains after placement.

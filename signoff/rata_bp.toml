@@ -72,6 +72,12 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "test_mode holds both reset synchronisers inactive while the chains shift"
 
+# Restricted views
+# The flow reads the approved-list cell LEF and the kit's technology LEF, whose
+# TopVia1 rule names differ from the sign-off command's default set.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
 # Build results
 [files]
 synth = "build/rata_bp/synth.v"
