@@ -111,7 +111,7 @@ $(BUILD)/%/synth.md5: $$(call SYNTH_INPUTS,$$*) FORCE
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 	$(call synthesize,$*)
 	python3 scripts/check_cells.py $@ --top $* --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$*)) \
-	    $(addprefix --macro-lib ,$(SRAM_LIBS_slow) $(PARTITION_LIB)) --report $(BUILD)/$*/reports/synth_cells.txt
+	    $(addprefix --macro-lib ,$(SRAM_LIBS_slow) $(if $(filter rata_bp,$*),$(PARTITION_LIB))) --report $(BUILD)/$*/reports/synth_cells.txt
 	tail -n 8 $(BUILD)/$*/reports/synth_cells.txt
 
 # Placed netlists, for the checks
@@ -150,3 +150,4 @@ validate:
 
 # Layout stages
 -include flow/flow.mk
+-include flow/finish.mk

@@ -1,9 +1,8 @@
 # Layout stages
 
-# The top places the partition by the views of its own placement until the
-# hardened views are given here.
-PART_LEF ?= $(BUILD)/bp_partition/4_place.lef
-PART_LIB ?= $(BUILD)/bp_partition/4_place.lib
+# The top places the partition by the views of its routed layout.
+PART_LEF ?= $(BUILD)/bp_partition/views/bp_partition.lef
+PART_LIB ?= $(BUILD)/bp_partition/views/bp_partition_slow.lib
 PART_VIEWS_bp_partition =
 PART_VIEWS_rata_bp = $(PART_LEF) $(PART_LIB)
 

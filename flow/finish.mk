@@ -1,0 +1,127 @@
+# Layout stages after placement
+
+# Stage scripts take the environment of flow.mk, with the hardened
+# partition's views named by PART_LEF and PART_LIB at the top.
+PART_VIEW_DIR = $(BUILD)/bp_partition/views
+PART_VIEW_FILES = $(PART_VIEW_DIR)/bp_partition.lef $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/bp_partition_$(corner).lib)
+PART_GDS_bp_partition =
+PART_GDS_rata_bp = $(BUILD)/bp_partition/final.gds
+
+PART_FINISH_bp_partition =
+PART_FINISH_rata_bp = $(PART_VIEW_FILES)
+FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PART_FINISH_$(1))
+ROUTE_SLACK_FLOOR ?= -0.3
+
+# Run stage $(2) of level $(1) with the script $(3) and the settings $(4)
+define finish_stage
+	@mkdir -p $(BUILD)/$(1)/reports
+	start=$$(date +%s); \
+	$(4) $(FLOW_ENV) $(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(1)/reports/$(2).log; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtimes.txt
+endef
+
+.PHONY: finish-part finish-top views-part
+FIGURE_STAGES = 5_cts 6_grt 7_route 7_eco 8_final
+FINISH_TARGETS = 8_final.odb final.gds reports/8_final.png $(foreach stage,$(FIGURE_STAGES),reports/$(stage)_figures.txt)
+finish-part: $(addprefix $(BUILD)/bp_partition/,$(FINISH_TARGETS)) $(PART_VIEW_FILES)
+finish-top: $(addprefix $(BUILD)/rata_bp/,$(FINISH_TARGETS))
+views-part: $(PART_VIEW_FILES)
+
+# Clock tree
+CTS_INPUTS = flow/cts.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/4_place.odb
+
+$(BUILD)/%/5_cts.md5: $$(call CTS_INPUTS,$$*) FORCE
+	$(call stamp,$(call CTS_INPUTS,$*))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.md5
+	$(call finish_stage,$*,5_cts,flow/cts.tcl)
+
+# Global route
+# The stage fails when setup slack on the global routes is below the floor,
+# so that detailed routing never starts on a design that cannot close.
+GRT_INPUTS = flow/route.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/5_cts.odb
+
+$(BUILD)/%/6_grt.md5: $$(call GRT_INPUTS,$$*) FORCE
+	$(call stamp,$(call GRT_INPUTS,$*),"floor $(ROUTE_SLACK_FLOOR)")
+
+$(BUILD)/%/6_grt.odb: $(BUILD)/%/6_grt.md5
+	$(call finish_stage,$*,6_grt,flow/route.tcl,ROUTE_STEP=global ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR))
+
+# Detailed route
+DRT_INPUTS = flow/route.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/6_grt.odb
+
+$(BUILD)/%/7_route.md5: $$(call DRT_INPUTS,$$*) FORCE
+	$(call stamp,$(call DRT_INPUTS,$*))
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.md5
+	$(call finish_stage,$*,7_route,flow/route.tcl,ROUTE_STEP=detailed)
+
+$(BUILD)/%/7_route.def: $(BUILD)/%/7_route.odb ;
+
+# Timing ECO on the routed design
+ECO_INPUTS = flow/eco.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/7_route.odb
+
+$(BUILD)/%/7_eco.md5: $$(call ECO_INPUTS,$$*) FORCE
+	$(call stamp,$(call ECO_INPUTS,$*))
+
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.md5
+	$(call finish_stage,$*,7_eco,flow/eco.tcl)
+
+# Fill and final views
+FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/7_eco.odb
+
+$(BUILD)/%/8_final.md5: $$(call FINAL_INPUTS,$$*) FORCE
+	$(call stamp,$(call FINAL_INPUTS,$*))
+
+# The DEF, netlist and SDC are written in the same session as the database.
+$(BUILD)/%/8_final.odb: $(BUILD)/%/8_final.md5
+	$(call finish_stage,$*,8_final,flow/finish.tcl)
+
+$(BUILD)/%/8_final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/8_final.odb ;
+
+# GDS merge
+KLAYOUT_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
+GDS_LEFS = $(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS) $(if $(filter rata_bp,$(1)),$(PART_LEF))
+GDS_CELLS = $(CELLS_REF)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds) $(PART_GDS_$(1))
+GDS_INPUTS = flow/gds.py $(BUILD)/$(1)/8_final.def $(call GDS_LEFS,$(1)) $(call GDS_CELLS,$(1)) $(KLAYOUT_MAP)
+
+$(BUILD)/%/final.gds.md5: $$(call GDS_INPUTS,$$*) FORCE
+	$(call stamp,$(call GDS_INPUTS,$*))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.gds.md5
+	python3 flow/gds.py --def $(BUILD)/$*/8_final.def $(addprefix --lef ,$(call GDS_LEFS,$*)) \
+	    $(addprefix --gds ,$(call GDS_CELLS,$*)) --map $(KLAYOUT_MAP) --out $@ \
+	    2>&1 | tee $(BUILD)/$*/reports/final_gds.log
+
+# Partition views, one session for each corner
+VIEW_INPUTS = flow/abstract.tcl $(call FINISH_COMMON,bp_partition) $(BUILD)/bp_partition/8_final.odb
+
+$(PART_VIEW_DIR)/views.md5: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(VIEW_INPUTS))
+
+$(PART_VIEW_FILES) &: $(PART_VIEW_DIR)/views.md5
+	$(call finish_stage,bp_partition,views_slow,flow/abstract.tcl,CORNER=slow)
+	$(call finish_stage,bp_partition,views_typ,flow/abstract.tcl,CORNER=typ)
+	$(call finish_stage,bp_partition,views_fast,flow/abstract.tcl,CORNER=fast)
+
+# Figures and clock arrivals of every stage
+define figures_rule
+$(BUILD)/%/reports/$(1)_figures.md5: scripts/clock_report.tcl $$$$(call FINISH_COMMON,$$$$*) $(BUILD)/%/$(1).odb FORCE
+	$$(call stamp,scripts/clock_report.tcl $$(call FINISH_COMMON,$$*) $(BUILD)/$$*/$(1).odb)
+
+$(BUILD)/%/reports/$(1)_figures.txt: $(BUILD)/%/reports/$(1)_figures.md5
+	$$(call finish_stage,$$*,$(1)_figures,scripts/clock_report.tcl,STAGE=$(1))
+endef
+$(foreach stage,$(FIGURE_STAGES),$(eval $(call figures_rule,$(stage))))
+
+# Picture of the routed level
+PICTURE_INPUTS = flow/picture.tcl $(call FLOW_COMMON,$(1)) $(BUILD)/$(1)/8_final.def
+
+$(BUILD)/%/reports/8_final_picture.md5: $$(call PICTURE_INPUTS,$$*) FORCE
+	$(call stamp,$(call PICTURE_INPUTS,$*))
+
+$(BUILD)/%/reports/8_final.png: $(BUILD)/%/reports/8_final_picture.md5
+	$(call FLOW_ENV,$*) PICTURE_DEF=$(BUILD)/$*/8_final.def PICTURE=$(BUILD)/$*/reports/8_final_full.png \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/reports/8_final_picture.log 2>&1
+	convert $(BUILD)/$*/reports/8_final_full.png -resize 800x800 -colors 64 $@
+	rm -f $(BUILD)/$*/reports/8_final_full.png
