@@ -51,7 +51,8 @@
       "+test=framing",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=bands1_2"
     ]
   },
   "spec": "doc/specification.rst",
