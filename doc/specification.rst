@@ -13,9 +13,10 @@ and, once the band has seen all 512 views, resamples the band onto its annulus
 of the slice. The ports and registers are in the interface document; this
 document gives the arithmetic, the schedule and the implementation.
 
-The sizing parameter ``LANES`` (lanes per partition) is 8. The design also
-builds at 4, with one SRAM pair per partition and 32 batches of 16 views, but
-only 8 is signed off.
+The sizing parameter ``LANES`` (lanes per partition) is 8. The partition and
+its view store are written for 4 as well, with one SRAM pair, but the sweep and
+the projection input of the top assume 16 batches of 32 views, so only 8 is
+built and verified.
 
 Arithmetic
 ----------
@@ -183,10 +184,12 @@ The same tags drive each lane's clock gate.
 Loads and write slots
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each partition stages one even-channel and one odd-channel beat. After every
-eight accepted beats ``bp_sweep`` inserts a write slot: ``idx_hold`` rises, the
-chain holds for one cycle, and all 16 view SRAMs write their staged words at
-address ``{half, channel / 2}``. The hold reaches the band accumulator eight
+Each partition stages one even-channel and one odd-channel beat. The top holds
+each group of eight beats until it is complete, passes it to the four
+partitions, and then inserts a write slot: ``idx_hold`` rises, the chain holds
+for one cycle, and all 16 view SRAMs write their staged words at address
+``{half, channel / 2}``. A group cut short by ``tlast`` never reaches the
+partitions. The projection port takes eight beats in nine cycles. The hold reaches the band accumulator eight
 cycles later, when ``u_part3``'s partial sum repeats, and freezes its whole
 read, add and write pipeline for that cycle. Batch q reads half q mod 2 of every
 view SRAM while batch q+1 is written into the other half; a half is loaded only
@@ -297,3 +300,65 @@ macro's next falling edge, 8 ns after the read, by a register at its pins, and
 passed on to a rising-edge register. No multicycle exception covers this path.
 A_DLY is tied high, the bit mask is tied to all ones, and the BIST ports are tied
 inactive.
+
+Size
+----
+
+The first synthesis at ``LANES`` = 8, on the approved cell list at the slow
+corner, gave the counts below. The plan expected 21,000 cells a partition and
+28,000 at the top, about 112,000 in all. ``LANES`` = 8 is the legal value
+nearest that figure, so it stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Registers
+     - Cell area (um2)
+     - SRAMs
+   * - ``bp_partition``, each of four
+     - 11,337
+     - 2,478
+     - 211,436
+     - 4 (600,410 um2)
+   * - ``rata_bp``, own logic
+     - 22,925
+     - 5,043
+     - 436,692
+     - 5 (649,898 um2)
+   * - whole block
+     - 68,273
+     - 14,955
+     - 1,282,436
+     - 21
+
+Scan, port buffers, the clock tree and repair add about a quarter: the
+partition has 14,133 cells once routed.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. The partition's follow from the
+one-cycle hop of the chain between neighbours, with 0.24 ns of uncertainty out
+of 8 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the partition
+     - Reason
+   * - ``psum_out_*``, ``tag_out_*``
+     - 5.5 ns output
+     - the last lane's register drives the east pin directly (about 2.3 ns)
+   * - ``psum_in_*``, ``tag_in_*``
+     - 3.5 ns input
+     - 2.3 ns in the sending partition and 1.2 ns over the channel, which leaves
+       4.3 ns for lane 0's 32-bit add
+   * - ``idx_*``, ``ld_*``, ``rst_n``
+     - 4.0 ns input
+     - launched from top registers about 1.8 mm away and registered at the pins
+   * - every port in mode ``shift``
+     - 12 ns
+     - the tester's budget
