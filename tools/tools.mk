@@ -75,3 +75,6 @@ define check-equivalence
 	    > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
 	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
 endef
+
+# Simulation of a file list, for the project's own checks
+SIM_BENCH = $(SIM_RUN) -f {files} --top {top}
