@@ -148,6 +148,101 @@ validate:
 	signoff validate signoff/bp_partition.toml
 	signoff validate signoff/rata_bp.toml
 
+
+# Project checks beside sign-off
+# Each check must reject its bad input in tests/checks before its verdict on
+# the design counts.
+CHECKS_DIR = $(BUILD)/checks
+SIGNOFF_DIR ?= $(BUILD)/signoff
+PART_VIEW_LEF = $(BUILD)/bp_partition/views/bp_partition.lef
+SCAN_RUN = python3 scripts/scan_shift_sim.py --simulator '$(SIM_BENCH)'
+FOUR_STATE_RUN = python3 scripts/four_state_check.py --simulator '$(SIM_BENCH)'
+expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; else echo "$(2): the bad input was rejected"; fi
+
+.PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model ci
+
+checks: check-model check-cells check-scan check-four-state check-flat-timing check-hold check-targets
+
+check-model:
+	python3 model/rata_model.py --self-test
+	python3 model/make_cases.py --check
+
+check-scan: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v
+	@$(call expect_fail,$(SCAN_RUN) tests/checks/scan_bad.v --top scan_bad --chains 4 --tie rst_n=1 --work $(CHECKS_DIR)/scan_bad,check-scan)
+	$(SCAN_RUN) $(BUILD)/bp_partition/final.v --top bp_partition --chains 4 --design designs/bp_partition.json --work $(CHECKS_DIR)/scan_part
+	$(SCAN_RUN) $(BUILD)/rata_bp/final.v $(BUILD)/bp_partition/final.v --top rata_bp --chains 8 --design designs/rata_bp.json --work $(CHECKS_DIR)/scan_top
+
+check-four-state: $(BUILD)/bp_partition/synth.v $(BUILD)/rata_bp/synth.v
+	@$(call expect_fail,$(FOUR_STATE_RUN) --rtl tests/checks/four_state_bad.sv --work $(CHECKS_DIR)/four_state_bad,check-four-state)
+	$(FOUR_STATE_RUN) --design designs/rata_bp.json --work $(CHECKS_DIR)/four_state_rtl
+	$(FOUR_STATE_RUN) --design designs/rata_bp.json --netlist $(BUILD)/rata_bp/synth.v --netlist $(BUILD)/bp_partition/synth.v --work $(CHECKS_DIR)/four_state_synth
+
+FLAT_ENV = KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SDC_FUNC=constraints/rata_bp.func.sdc SDC_SHIFT=constraints/rata_bp.shift.sdc
+check-flat-timing: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fail,$(FLAT_ENV) SDC_FUNC=tests/checks/flat_timing_bad.func.sdc SDC_SHIFT=tests/checks/flat_timing_bad.shift.sdc \
+	    TOP_NETLIST=tests/checks/flat_timing_top_bad.v PART_NETLIST=tests/checks/flat_timing_part_bad.v \
+	    TOP_SPEF=tests/checks/flat_timing_top_bad.spef PART_SPEF=tests/checks/flat_timing_part_bad.spef \
+	    REPORT=$(CHECKS_DIR)/flat_timing_bad.txt $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad.log 2>&1,check-flat-timing)
+	$(FLAT_ENV) TOP_NETLIST=$(BUILD)/rata_bp/final.v PART_NETLIST=$(BUILD)/bp_partition/final.v \
+	    TOP_SPEF=$(BUILD)/rata_bp/8_final.spef PART_SPEF=$(BUILD)/bp_partition/8_final.spef \
+	    REPORT=$(BUILD)/rata_bp/reports/flat_timing.txt $(PNR_RUN) scripts/flat_timing.tcl
+
+HOLD_LEFS = $(addprefix --lef ,$(KIT_LEF) $(SRAM_LEFS) $(PART_VIEW_LEF))
+check-hold: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+	@$(call expect_fail,python3 scripts/hold_buffers.py tests/checks/hold_bad.def --lef $(KIT_LEF),check-hold)
+	python3 scripts/hold_buffers.py $(BUILD)/bp_partition/8_final.def $(HOLD_LEFS)
+	python3 scripts/hold_buffers.py $(BUILD)/rata_bp/8_final.def $(HOLD_LEFS)
+
+TARGET_LEFS = $(addprefix --lef ,$(KIT_LEF) $(SRAM_LEFS) $(PART_VIEW_LEF))
+check-targets: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+	@$(call expect_fail,python3 scripts/check_targets.py --top-def tests/checks/targets_top_bad.def --part-def tests/checks/targets_part_bad.def \
+	    --lef $(KIT_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef tests/checks/targets_partition.lef \
+	    --top-report tests/checks/targets_top_bad.json --part-report tests/checks/targets_part_bad.json \
+	    --top-clocks tests/checks/targets_clocks_bad.txt --part-clocks tests/checks/targets_clocks_bad.txt,check-targets)
+	python3 scripts/check_targets.py --top-def $(BUILD)/rata_bp/8_final.def --part-def $(BUILD)/bp_partition/8_final.def $(TARGET_LEFS) \
+	    --top-report $(SIGNOFF_DIR)/rata_bp/report.json --part-report $(SIGNOFF_DIR)/bp_partition/report.json \
+	    --top-clocks $(BUILD)/rata_bp/reports/8_final_figures.txt --part-clocks $(BUILD)/bp_partition/reports/8_final_figures.txt
+
+# Continuous integration and sign-off
+# A failing check of the project's own passes the run only while signoff/pending
+# names its key.
+CI_DIR = $(BUILD)/ci
+own_check = if $(2); then echo "$(1): passed"; elif grep -qs '^$(1)\b' signoff/pending; then \
+    echo "$(1): failed, listed in signoff/pending"; else echo "$(1): FAILED"; exit 1; fi
+
+.PHONY: signoff
+
+ci:
+	@echo "ci: model and vectors"
+	$(MAKE) check-model
+	@echo "ci: testbench, coverage and mutants on the RTL"
+	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bp_partition_function
+	signoff run signoff/rata_bp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rata_bp_function
+	@echo "ci: layout of both levels through detailed routing"
+	$(MAKE) finish-part finish-top
+	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
+	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
+	@echo "ci: constraints and layout checks"
+	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
+	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
+	signoff run signoff/bp_partition.toml --only placement,macros,grid,routing --out $(CI_DIR)/bp_partition_layout
+	signoff run signoff/rata_bp.toml --only placement,macros,grid,routing --out $(CI_DIR)/rata_bp_layout
+	@echo "ci: approved cells and equivalence of the final netlists"
+	$(MAKE) check-cells CHECK_STAGES="synth final"
+	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
+	@echo "ci: the project's own checks"
+	$(MAKE) check-scan check-four-state check-flat-timing
+	@$(call own_check,check-hold,$(MAKE) check-hold)
+	@echo "ci: PASS"
+
+signoff: finish-part finish-top
+	status=0; \
+	signoff run signoff/bp_partition.toml --out $(SIGNOFF_DIR)/bp_partition || status=1; \
+	signoff run signoff/rata_bp.toml --out $(SIGNOFF_DIR)/rata_bp || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 # Layout stages
 -include flow/flow.mk
 -include flow/finish.mk
