@@ -41,21 +41,33 @@ set_output_delay {*}$core -max 3.6 [get_ports {m_axis_pix_tdata m_axis_pix_tvali
 set_output_delay {*}$core -min 0.0 [get_ports {m_axis_pix_tdata m_axis_pix_tvalid m_axis_pix_tlast}]
 
 # Register port
-set_input_delay {*}$register_port -max 8.0 [get_ports {apb_presetn apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
-set_input_delay {*}$register_port -min 0.0 [get_ports {apb_presetn apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
+set_input_delay {*}$register_port -max 8.0 [get_ports {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
 set_output_delay {*}$register_port -max 8.0 [get_ports {apb_prdata apb_pready apb_pslverr}]
 set_output_delay {*}$register_port -min 0.0 [get_ports {apb_prdata apb_pready apb_pslverr}]
 
-# Reset and test ports
-set_input_delay {*}$core -max 5.2 [get_ports {rst_n scan_en test_mode scan_in}]
-set_input_delay {*}$core -min 0.0 [get_ports {rst_n scan_en test_mode scan_in}]
+# Test ports
+set_input_delay {*}$core -max 5.2 [get_ports {scan_en test_mode scan_in}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in}]
 set_output_delay {*}$core -max 5.2 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
+# Leave the scan data ports untimed here, because the chains carry no functional data and the shift mode
+# times them. Their hold buffers for the shift mode would otherwise eat the functional port budgets.
+set_false_path -from [get_ports scan_in]
+set_false_path -to [get_ports scan_out]
+
+# Resets
+# Bound each reset from its pin by one core period, with no clock behind it, because both are asserted
+# asynchronously and reach only reset synchronisers, one of them in the other clock's domain. Timed against
+# a clock instead, the core reset would carry the core tree's latency into a bound that ignores latency.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+# Drop the removal check of the resets, because the synchronisers release them on their own clock.
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # Clock-domain crossings
 # Bound every path between the two asynchronous clocks by one core period instead of a phase that means nothing.
-# The handshake holds address, data and direction stable while the request is high, and rst_n also reaches the
-# synchroniser that carries the core reset into the register domain, so each of these paths needs only a bound.
+# The handshake holds address, data and direction stable while the request is high, so each of these paths
+# needs only a bound.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Drop the hold check across the crossings, because two-flop synchronisers capture there at any phase.

@@ -36,7 +36,8 @@ set_propagated_clock [all_clocks]
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+scale_spef $views/${design}_$corner.spef $views/${design}_${corner}_rc.spef $corner_capacitance($corner)
+read_spef $views/${design}_${corner}_rc.spef
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

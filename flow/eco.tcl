@@ -38,9 +38,9 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # Crowd the lower layers less, as in routing
 set top_layer [lindex [split $routing_layers -] 1]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Open the side strip to the vertical buses
 # Few cells stand in the strip, so its Metal2 carries through wires rather
@@ -62,7 +62,7 @@ set diode sg13g2_antennanp
 proc extract {spef} {
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
-    read_spef $spef
+    read_corner_spefs $spef {slow fast}
 }
 
 proc worst {scene side} {

@@ -147,7 +147,7 @@ if {$design eq "bp_partition"} {
         set x [expr {$x + $bank_width + $bank_gap}]
     }
 
-    # Place the cosine table near the middle, facing north
+    # Place the cosine table on the south edge of the strip, facing north
     set cosine [macro_instances [list $cosine_master] $cosine_instance_pattern]
     require {[llength $cosine] == 1} "expected one cosine table under $cosine_instance_pattern"
     set x [snap [expr {$part_x($cosine_partition) + $cosine_offset}] $site_width]

@@ -30,7 +30,8 @@ if {$place_timing_driven} {
 }
 
 # Stitch the chains by location
-scan_stitch $scan_chains $scan_band $scan_direction $synchroniser_pattern
+# Chain ends on ports get their buffer here, because buffer_ports passes over a port that is still unused or tied.
+scan_stitch $scan_chains $scan_band $scan_direction $synchroniser_pattern $port_buffer
 
 # Repair slew, load and fanout
 # The test controls are freed for this step only, so that their nets get a buffer tree like any other.

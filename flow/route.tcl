@@ -43,9 +43,9 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 # Metal2 is the access layer of nearly every pin, and detailed routing
 # slows down badly once global routing fills it.
 set top_layer [lindex [split $routing_layers -] 1]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Open the side strip to the vertical buses
 # Few cells stand in the strip, so its Metal2 carries through wires rather
@@ -108,6 +108,34 @@ if {$step eq "global"} {
         }
     }
     puts "route: $diodes diodes at pins of hardened blocks"
+
+    # Protect the level's own inputs
+    # The router's check counts a gate area that an abstract gives for an
+    # upper layer only from that layer on, but sign-off counts it on every
+    # layer of the wire outside. A diode on each input inside the block gives
+    # its abstract a diffusion area, so that both checks pass the level above.
+    if {$input_diodes} {
+        set protected 0
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+            if {![llength $sinks]} continue
+            lassign [[lindex $sinks 0] getAvgXY] found x y
+            if {!$found} { lassign [[[lindex $sinks 0] getInst] getLocation] x y }
+            set name antenna_[incr diodes]
+            make_instance $name $diode
+            set cell [$block findInst $name]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            incr protected
+        }
+        puts "route: $protected diodes at input pins"
+    }
     if {$diodes} {
         global_connect
         detailed_placement

@@ -88,7 +88,65 @@ proc walk {units start} {
     return $order
 }
 
-proc scan_stitch {chains band direction synchroniser_pattern} {
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Put a buffer of the given master next to a port
+proc buffer_at_port {bterm master} {
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [string trimright $name _]_buffer]
+    set core [$::block getCoreArea]
+    lassign [centre $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Net that a chain starts from, behind the head port's buffer
+proc head_net {bterm master} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$bterm getName]]
+        $bterm connect $net
+    }
+    set sinks [input_pins $net]
+    if {[llength $sinks] == 1 && [is_buffer [[lindex $sinks 0] getInst]]} {
+        return [[[[lindex $sinks 0] getInst] findITerm X] getNet]
+    }
+    set buffer [buffer_at_port $bterm $master]
+    set inside [odb::dbNet_create $::block "[$buffer getName]_out"]
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $inside
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+    return $inside
+}
+
+# Pin that a chain ends on, ahead of the tail port's buffer
+proc tail_pin {bterm master} {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver ne "" && ![string match *dbBTerm* $driver] && [is_buffer [$driver getInst]]
+                && [llength [$net getITerms]] == 1} {
+            return [[$driver getInst] findITerm A]
+        }
+    }
+    set buffer [buffer_at_port $bterm $master]
+    if {$net ne "NULL"} { $bterm disconnect }
+    set outside [odb::dbNet_create $::block "[$buffer getName]_out"]
+    $bterm connect $outside
+    [$buffer findITerm X] connect $outside
+    if {$net ne "NULL"} { [$buffer findITerm A] connect $net }
+    return [$buffer findITerm A]
+}
+
+proc scan_stitch {chains band direction synchroniser_pattern port_buffer} {
     set block $::block
     set flops {}
     foreach inst [$block getInsts] {
@@ -141,7 +199,9 @@ proc scan_stitch {chains band direction synchroniser_pattern} {
         set head_bterm [$block findBTerm $head]
         if {$head_bterm eq "NULL"} { error "scan_stitch: no port $head" }
         if {$kind eq "port"} {
-            set tail [$block findBTerm $tail_name]
+            set tail_bterm [$block findBTerm $tail_name]
+            if {$tail_bterm eq "NULL"} { error "scan_stitch: no port $tail_name" }
+            set tail [tail_pin $tail_bterm $port_buffer]
             set tail_label $tail_name
         } else {
             set tail [[$block findInst $tail_name] findITerm $tail_pin]
@@ -157,16 +217,18 @@ proc scan_stitch {chains band direction synchroniser_pattern} {
         }
         set keys [lsort -index 1 [lsort -integer -index 0 [dict keys $groups]]]
 
-        # Lead with the rising-edge flip-flop nearest the head
-        # Functional timing still checks the scan data pins, and a falling-edge flip-flop right behind a port
-        # would leave half a cycle for the whole port budget.
+        # Lead with the core-clock flip-flop nearest the head
+        # A falling-edge flip-flop right behind the port would leave half a cycle for the port budget. One of
+        # another clock would make the port a crossing, which a timing exception on the port must not cut.
         set order {}
         set position [centre $head_bterm]
-        set rising [lsearch -all -inline -index 0 $keys 1]
-        if {[lindex $keys 0 0] == 0 && [llength $rising]} {
-            set key [lindex $rising 0]
-            set lead [lindex [walk [dict get $groups $key] $position] 0]
-            dict set groups $key [lsearch -all -inline -not -exact [dict get $groups $key] $lead]
+        set core ""
+        foreach key [lsearch -all -inline -index 0 $keys 1] {
+            if {$core eq "" || [llength [dict get $groups $key]] > [llength [dict get $groups $core]]} { set core $key }
+        }
+        if {$core ne "" && [lindex $keys 0] ne $core} {
+            set lead [lindex [walk [dict get $groups $core] $position] 0]
+            dict set groups $core [lsearch -all -inline -not -exact [dict get $groups $core] $lead]
             lappend order $lead
             set position [centre [lindex $lead 0]]
         }
@@ -184,10 +246,10 @@ proc scan_stitch {chains band direction synchroniser_pattern} {
             }
         }
 
-        # Connect the scan data pins in order
+        # Connect the scan data pins in order, from behind the head buffer
+        set head_net [head_net $head_bterm $port_buffer]
         set old_net [$tail getNet]
         if {$old_net ne "NULL"} { $tail disconnect }
-        set head_net [$head_bterm getNet]
         set net $head_net
         set length 0
         foreach unit $order {
@@ -210,4 +272,18 @@ proc scan_stitch {chains band direction synchroniser_pattern} {
         }
         puts "scan_stitch: $head -> $length flip-flops in [llength $keys] clock groups -> $tail_label, ends on [[lindex $order end end] getName]"
     }
+
+    # Check that every chain port meets a buffer and nothing else
+    set bare {}
+    foreach chain $chains {
+        lassign $chain head kind tail_name
+        set ports [list [$block findBTerm $head]]
+        if {$kind eq "port"} { lappend ports [$block findBTerm $tail_name] }
+        foreach bterm $ports {
+            set iterms [[$bterm getNet] getITerms]
+            if {[llength $iterms] != 1 || ![is_buffer [[lindex $iterms 0] getInst]]} { lappend bare [$bterm getName] }
+        }
+    }
+    if {[llength $bare]} { error "scan_stitch: chain ports without a buffer of their own: [join $bare {, }]" }
+    puts "scan_stitch: every chain port has a buffer of its own"
 }

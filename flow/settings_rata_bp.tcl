@@ -18,25 +18,26 @@ set side_margin 70.0
 set part_gap 40.0
 
 # Strip of the top's own cells along the north edge
-# Its height lets the placed cells, about 550,000 um2 with scan and repair, fill 62% of the rows left beside the SRAMs.
+# Its height lets the placed cells, about 588,000 um2 with scan and repair, fill 62% of the rows left beside the SRAMs.
 set strip_gap 0.0
-set strip_height 419.58
+set strip_height 434.70
 
 # Band banks along the north edge in the eastern part, pins facing south
 set bank_instance_pattern *
 set bank_gap 9.60
 set bank_east_margin 9.60
 
-# Cosine table above the west end of u_part2, facing north, clear of the pins of u_part1
+# Cosine table at the west end, above the west end of u_part0 and facing north
+# Beside the register port and the index generator it keeps its 64 data nets short, and
+# it narrows no part of the strip that the load, index and band store buses cross.
 set cosine_instance_pattern *
-set cosine_partition 2
+set cosine_partition 0
 set cosine_offset 4.80
 set macro_halo_x 4.80
 set macro_halo_y 3.78
 
 # Pins
-# Each partition's scan pins stand on the north edge above its side strip, because its chain ends reach
-# scan_out within the 5.2 ns port budget only over a short wire.
+# Each partition's scan pins stand on the north edge above its side strip, next to the partition's own chain ends.
 set pin_groups {
     {west strip {s_axis_proj_*}}
     {east strip {m_axis_pix_*}}
@@ -50,7 +51,8 @@ for {set part 0} {$part < 4} {incr part} {
 }
 lappend pin_groups {north west *}
 set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4 TopMetal1}
+# Leave TopMetal1 to the supply straps, which the pin placer cannot see yet.
+set pin_layers_vertical {Metal2 Metal4}
 
 # Scan
 # Top chain k runs through the top's own segment k and then into partition chain 2(k mod 2) of u_part(k/2).
@@ -87,3 +89,9 @@ set port_buffer sg13g2_buf_4
 set scan_enable_buffer sg13g2_buf_8
 set setup_margin 0.05
 set target_utilisation 0.62
+
+# Routing
+# Metal3 keeps more of its tracks than in the partition, because the load, index and band store buses
+# run side by side along the strip, and the top's detailed routing takes seconds even so.
+set route_adjustments {Metal2 0.65 Metal3 0.30 Metal4-TopMetal1 0.15}
+set input_diodes 0

@@ -39,6 +39,45 @@ proc read_libs {} {
     foreach lib $macro_libs { read_liberty $lib }
 }
 
+# Scale the capacitance of an extraction for a corner
+# The extraction rules are nominal, and sign-off takes the maximum RC at the
+# slow corner and the minimum at the fast one, at 1.12 and 0.88 times their
+# capacitance. Routed timing is read from copies scaled the same way.
+array set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc scale_spef {source target factor} {
+    set input [open $source]
+    set output [open $target w]
+    set in_cap 0
+    while {[gets $input line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            lassign $line keyword net total
+            set line "$keyword $net [format %.6g [expr {$total * $factor}]]"
+            set in_cap 0
+        } elseif {[string match {\*CAP*} $line]} {
+            set in_cap 1
+        } elseif {[string match {\**} $line]} {
+            set in_cap 0
+        } elseif {$in_cap && [string is digit -strict [string index $line 0]]} {
+            set fields [split $line]
+            lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+            set line [join $fields]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+# Read an extraction into the scenes of both modes at each corner
+proc read_corner_spefs {spef corners} {
+    foreach corner $corners {
+        set scaled [file rootname $spef]_$corner.spef
+        scale_spef $spef $scaled $::corner_capacitance($corner)
+        foreach mode {func shift} { read_spef -corner ${mode}_$corner $scaled }
+    }
+}
+
 proc set_wire_models {} {
     global routing_layers layer_adjustment
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

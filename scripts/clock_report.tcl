@@ -45,8 +45,8 @@ switch -glob $stage {
         set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
         extract_parasitics -ext_model_file $rules
         write_spef $results/$stage.spef
-        read_spef $results/$stage.spef
-        set wires "extracted"
+        read_corner_spefs $results/$stage.spef {slow fast}
+        set wires "extracted, at the maximum and minimum RC"
     }
 }
 
