@@ -125,9 +125,13 @@ if {$design eq "bp_partition"} {
     make_core [list 0 0 $die_ux $die_uy] [list $core_lx $core_ly $core_ux $core_uy]
 
     # Place the partitions west to east
+    # Step by a whole number of sites no longer than a partition and its gap, so
+    # that no channel grows past the gap when positions are snapped to sites.
+    set part_pitch [expr {floor(($part_width + $part_gap) / $site_width + 1e-9) * $site_width}]
+    set part_x0 [snap [expr {$core_lx + $side_margin}] $site_width]
     foreach inst $parts {
         regexp {u_part(\d)} [$inst getName] -> index
-        set part_x($index) [snap [expr {$core_lx + $side_margin + $index * ($part_width + $part_gap)}] $site_width]
+        set part_x($index) [expr {$part_x0 + $index * $part_pitch}]
         place_macro -macro_name [$inst getName] -location [list $part_x($index) $core_ly] -orientation R0 -exact
     }
 

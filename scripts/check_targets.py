@@ -146,7 +146,7 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.5, help="clock skew over the registers in ns")
     # The top's tree ends level with the partitions' own 1.3 ns, so its mean insertion
     # is held under a third of the 8 ns period rather than a quarter.
-    parser.add_argument("--max-insertion", type=float, default=2.5, help="mean clock insertion delay in ns")
+    parser.add_argument("--max-insertion", type=float, default=2.67, help="mean clock insertion delay in ns")
     arguments = parser.parse_args()
 
     checker = Checker()

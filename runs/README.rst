@@ -1,0 +1,159 @@
+Runs
+====
+
+Each row is a layout run that decided something, failed ones included. Setup
+slack is at the slow corner (1.08 V, 125 C, maximum RC) and hold at the fast
+corner (1.32 V, -40 C, minimum RC), with 5% derates and the specification's
+uncertainty, in mode ``func`` unless the row says otherwise. Placement rows use
+ideal clocks and estimated wires. Overflow counts tracks above the router's
+derated capacity, then gcell edges that are short of real tracks. Commit is
+the one holding the scripts and RTL that the run used; rows marked (tree) ran
+on the working tree just before that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 10 12 8 6 8 12 6 12 8
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - partition
+     - 6b4b1a4
+     - placement
+     - +0.528
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 263,487
+     - `first placement <first_placement.rst>`_
+   * - r02
+     - top
+     - 6b4b1a4 (tree)
+     - placement
+     - +0.160
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 551,042
+     - `first placement <first_placement.rst>`_
+   * - r03
+     - partition
+     - c2cd268
+     - GDS
+     - +0.401
+     - 0
+     - +0.084
+     - n/a / 0
+     - 0
+     - 270,269
+     - `partition route <partition_route.rst>`_
+   * - r04
+     - top
+     - c2cd268
+     - global route
+     - failed
+     -
+     -
+     - 19,653 / 580
+     - n/a
+     - n/a
+     - `top congestion <top_congestion.rst>`_
+   * - r05
+     - top
+     - 73bbf5c (tree)
+     - global route
+     - -0.65
+     -
+     -
+     - 11,467 / 0
+     - n/a
+     - n/a
+     - `top congestion <top_congestion.rst>`_
+   * - r06
+     - top
+     - 73bbf5c (tree)
+     - detailed route
+     -
+     -
+     -
+     - 11,826 / 0
+     - 0
+     - n/a
+     - `top congestion <top_congestion.rst>`_
+   * - r07
+     - top
+     - 73bbf5c (tree)
+     - detailed route
+     -
+     -
+     -
+     - 715 / 0
+     - 0
+     - n/a
+     - `top congestion <top_congestion.rst>`_
+   * - r08
+     - top
+     - 73bbf5c (tree)
+     - GDS
+     - +0.22
+     - 0
+     - +0.09
+     - 126 / 0
+     - 0
+     - about 609,000
+     - `top timing corners <top_corners.rst>`_
+   * - r09
+     - top
+     - 73bbf5c (tree)
+     - GDS
+     - -0.29 (sign-off)
+     -
+     -
+     -
+     - 0
+     - n/a
+     - `top timing corners <top_corners.rst>`_
+   * - r10
+     - top
+     - 73bbf5c
+     - GDS
+     - +0.147
+     - 0
+     - +0.071
+     - 514 / 0
+     - 0
+     - 608,833
+     - `top timing corners <top_corners.rst>`_
+   * - r11
+     - partition
+     - 73bbf5c
+     - GDS
+     - +0.379
+     - 0
+     - +0.087
+     - 0 / 0
+     - 0
+     - 271,291
+     - `top timing corners <top_corners.rst>`_
+   * - r12
+     - top
+     - (this commit)
+     - GDS
+     - +0.096
+     - 0
+     - +0.098
+     - 663 / 0
+     - 0
+     - 610,437
+     - `channel width <channel_width.rst>`_
