@@ -243,6 +243,14 @@ signoff: finish-part finish-top
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# Pictures for the documents
+# The README's pictures are made here from the routed layouts and committed.
+.PHONY: pictures
+pictures: $(BUILD)/bp_partition/reports/8_final.png $(BUILD)/rata_bp/reports/8_final.png
+	mkdir -p doc/images
+	convert $(BUILD)/rata_bp/reports/8_final.png -resize 800x -colors 32 doc/images/rata_bp.png
+	convert $(BUILD)/bp_partition/reports/8_final.png -resize 300x -colors 32 doc/images/bp_partition.png
+
 # Layout stages
 -include flow/flow.mk
 -include flow/finish.mk
