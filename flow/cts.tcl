@@ -104,12 +104,10 @@ foreach mode {func shift} {
 }
 
 # Repair after the tree
-# Hold is repaired with 0.1 ns in hand, which the SRAM pins of this kit need
-# to stay clean after routing.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 

@@ -79,6 +79,10 @@ set scan_enable_buffer sg13g2_buf_8
 set target_utilisation 0.63
 set setup_margin 0.05
 
+# Repair hold after the tree with 0.1 ns in hand, so that the SRAM pins and the
+# chain ports stay clean after routing.
+set cts_hold_margin 0.10
+
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
 # Give every input pin a diode inside, which the abstract then states for the top's antenna checks.

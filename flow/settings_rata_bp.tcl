@@ -88,6 +88,10 @@ set place_timing_driven 1
 set port_buffer sg13g2_buf_4
 set scan_enable_buffer sg13g2_buf_8
 set setup_margin 0.05
+
+# Repair hold after the tree with 0.1 ns in hand. A run at 0.05 ns left more
+# hold buffers after routing (2.79% of cell area against 2.14%), not fewer.
+set cts_hold_margin 0.10
 set target_utilisation 0.62
 
 # Routing

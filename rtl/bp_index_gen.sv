@@ -69,19 +69,25 @@ module bp_index_gen #(
   logic        table_men;
   logic        table_wen;
   logic [7:0]  table_port_addr;
+  logic [31:0] table_din;
   logic [31:0] table_dout;
 
   assign cos_issue = cos_req && cos_armed && !cos_pending && !run_active;
   assign table_men = (slot_ready && run_active) || cos_issue;
   assign table_wen = cos_issue && cos_write;
-  assign table_port_addr = run_active ? table_addr : cos_addr;
+
+  // Steer APB data into the table only when an access is issued
+  // The address, data and direction come from the APB domain and are stable only
+  // while the synchronised request stands, so nothing else may capture them.
+  assign table_port_addr = cos_issue ? cos_addr : table_addr;
+  assign table_din = cos_issue ? cos_wdata : 32'd0;
 
   bp_sram_256x32 u_table (
     .clk  (clk),
     .men  (table_men),
     .wen  (table_wen),
     .addr (table_port_addr),
-    .din  (cos_wdata),
+    .din  (table_din),
     .dout (table_dout)
   );
 

@@ -66,11 +66,11 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-stage reset synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "test_mode holds both reset synchronisers inactive while the chains shift"
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are word aligned, so address bits 1:0 are ignored, and the slave starts every access in its setup phase and completes it from registered pready, so it needs no penable"
 
 # Restricted views
 # The flow reads the approved-list cell LEF and the kit's technology LEF, whose
