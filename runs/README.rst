@@ -148,7 +148,7 @@ on the working tree just before that commit.
      - `top timing corners <top_corners.rst>`_
    * - r12
      - top
-     - (this commit)
+     - 9244340
      - GDS
      - +0.096
      - 0
@@ -157,3 +157,25 @@ on the working tree just before that commit.
      - 0
      - 610,437
      - `channel width <channel_width.rst>`_
+   * - r13
+     - top
+     - 6bfd9cc
+     - GDS
+     - +0.345
+     - 0
+     - +0.080
+     - n/a
+     - 0
+     - 617,497
+     - `hold buffers <hold_buffers.rst>`_
+   * - r14
+     - top
+     - 6bfd9cc (tree)
+     - GDS
+     - +0.315
+     - 0
+     - +0.061
+     - n/a
+     - 0
+     - 620,213
+     - `hold buffers <hold_buffers.rst>`_
