@@ -362,3 +362,53 @@ of 8 ns:
    * - every port in mode ``shift``
      - 12 ns
      - the tester's budget
+
+Floorplan
+---------
+
+.. image:: images/bp_partition.png
+   :alt: routed bp_partition
+   :align: right
+
+The partition is 876.00 by 1,205.82 um. Its width is one flat SRAM (784.48 um),
+a 4.8 um halo, a 76.8 um side strip and two 4.8 um margins. Its height is four
+SRAMs (4 x 191.34 um), two logic rows of 215.46 um and two 3.78 um margins; the
+rows are sized so that the routed cells (271,291 um2) fill 63% of them. From
+the north the SRAMs stand A-even, A-odd, B-even and B-odd. Each even SRAM faces
+down and each odd SRAM up, so both macros of a pair face the logic row that
+holds the pair's four lanes, and A-odd and B-even stand back to back. The side
+strip on the east carries the vertical nets between the rows and the north
+pins. The chain enters on the west edge at row A's height and leaves on the
+east edge at row B's height. Signals route on Metal1 to Metal5, the supply grid
+is on Metal5 over the SRAMs and on TopMetal1, and the supply pins are on
+TopMetal1.
+
+The top is 3,773.76 by 1,648.08 um (6.22 mm2). The four partitions stand along
+the south edge 39.84 um apart, each step a whole number of 0.48 um sites, with
+plain 70 um margins at the west and east edges. The top's own cells fill a
+434.70 um strip along the north edge at 62%, sized from their measured area.
+The four band banks stand along the strip's north edge in its eastern part,
+pins facing south. The cosine table stands at the west end above ``u_part0``,
+next to the register port and the projection input, because a table in the
+middle of the strip left too few tracks for the load and band store buses
+(run records, top-level congestion). The projection stream's pins are on the
+west edge, the pixel stream's on the east edge, and the APB, clock, reset and
+test pins on the north edge, none of them on TopMetal1. The top routes signals
+up to TopMetal1 and its supply on TopMetal2.
+
+The outline is not the 2:1 rectangle of the requirements. Four partitions and
+their channels fix the width at about 3.77 mm, and the measured cell areas fix
+the height at 63% and 62% utilisation. A 2:1 outline would be 1,887 um tall,
+which leaves the top's strip at 32% or the partitions at 42%.
+
+Clocks in the layout
+--------------------
+
+Each level builds its own tree with clusters of at most eight sinks, because
+the library's fanout limit of 8 applies to clock nets too. In the partition the
+16 lane clock gates and the inverted SRAM clocks hang on the tree, and the
+registers see 1.41 ns of insertion delay with 0.15 ns of skew at the slow
+corner. The top's tree ends level with the partitions' registers, so its own
+registers see 2.54 ns with 0.21 ns of skew. The APB tree is lengthened to end
+with the core tree, because in mode ``shift`` both clock ports carry one
+tester clock.
