@@ -32,8 +32,12 @@ sdc = ["constraints/rata_bp.shift.sdc"]
 # Scan
 # Top chain k runs through the top's own segment k and then through two
 # chains of partition k/2, which the RTL already wires from scan_in to scan_out.
+# In the RTL each partition's first and third scan inputs come straight from the
+# top's scan ports, while the layout puts the top's own chain segments in front
+# of them. They feed only the scan data pin of a chain's first flip-flop, which
+# the held scan_en deselects, so the comparison holds them at 0 too.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_part*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top's chain segments are added by the layout flow, not by the RTL"
