@@ -42,6 +42,10 @@ EQUIV_CLOCKS_rata_bp = clk apb_pclk
 # synchronisers have run, so it is compared from reset with test_mode at 0.
 EQUIV_CONSTANTS_bp_partition = scan_en: 0
 EQUIV_CONSTANTS_rata_bp = scan_en: 0, test_mode: 0
+# The top's chain segments drive the partitions' scan inputs in the layout, and
+# the top's scan ports do in the RTL. With scan_en at 0 they reach only
+# deselected scan data pins, so both designs tie them to 0.
+EQUIV_TIE_rata_bp = partition_scan_inputs
 EQUIV_EXTRA_rata_bp = "control_rule: off" "reset: {rst_n: 0, apb_presetn: 0}" "reset_cycles: 4"
 
 define check-equivalence
@@ -53,6 +57,8 @@ define check-equivalence
 	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
 	perl -0pe 's{^(module\s+$(1)\s*\()(.*?)(\)\s*;)}{my ($$h,$$p,$$t)=($$1,$$2,$$3); $$p=~s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}mse; s{^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)}{$$1wire$$2}m' \
 	    $(2) > $(EQUIV_ROOT)/$(1)/equiv/in/net.v
+	$(if $(EQUIV_TIE_$(1)),perl -0pi -e 's#\.scan_in\(\{[^}]*\}\)#.scan_in(4\x27b0000)#g' \
+	    $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(EQUIV_ROOT)/$(1)/equiv/in/net.v)
 	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
