@@ -87,7 +87,7 @@ endef
         $(addprefix equiv-,$(LEVELS))
 FORCE:
 
-all: synth-part synth-top place
+all: synth-part synth-top place finish-part finish-top handoff
 
 # Restricted kit views
 kit: $(KIT_VIEWS)
@@ -254,3 +254,32 @@ pictures: $(BUILD)/bp_partition/reports/8_final.png $(BUILD)/rata_bp/reports/8_f
 # Layout stages
 -include flow/flow.mk
 -include flow/finish.mk
+
+# Hand-off views of both levels
+# The top's timing views come from the same script as the partition's, one
+# session for each corner.
+TOP_VIEW_DIR = $(BUILD)/rata_bp/views
+TOP_VIEW_FILES = $(TOP_VIEW_DIR)/rata_bp.lef $(foreach corner,slow typ fast,$(TOP_VIEW_DIR)/rata_bp_$(corner).lib)
+TOP_VIEW_INPUTS = flow/abstract.tcl $(call FINISH_COMMON,rata_bp) $(BUILD)/rata_bp/8_final.odb
+HANDOFF_DIR = $(BUILD)/handoff
+
+.PHONY: views-top handoff
+
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_DIR)/views.md5: $(TOP_VIEW_INPUTS) FORCE
+	$(call stamp,$(TOP_VIEW_INPUTS))
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEW_DIR)/views.md5
+	$(call finish_stage,rata_bp,views_slow,flow/abstract.tcl,CORNER=slow)
+	$(call finish_stage,rata_bp,views_typ,flow/abstract.tcl,CORNER=typ)
+	$(call finish_stage,rata_bp,views_fast,flow/abstract.tcl,CORNER=fast)
+
+handoff: finish-part finish-top $(PART_VIEW_FILES) $(TOP_VIEW_FILES)
+	@for level in bp_partition rata_bp; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.sdc $(BUILD)/$$level/8_final.spef \
+	        $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_slow.lib \
+	        $(BUILD)/$$level/views/$${level}_typ.lib $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF_DIR)/$$level/; \
+	    echo "handoff: $$level"; ls $(HANDOFF_DIR)/$$level; \
+	done
