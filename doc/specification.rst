@@ -240,7 +240,9 @@ Cycle budget
 
 Band 32 alone, from its first voxel to its last pixel, takes about 72,800
 cycles for 512 x 4,096 updates, which is 28.8 updates per cycle. The goal is
-28.5.
+28.5. The testbench's ``workload`` run counts from the acceptance of the last
+beat of the band's first batch, right after which the first voxel enters the
+chain, to the acceptance of the last pixel, and measures 28.77.
 
 Accuracy
 --------
