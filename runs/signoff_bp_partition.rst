@@ -1,9 +1,12 @@
 Sign-off of the partition
 =========================
 
-A whole run of the sign-off command on ``bp_partition``, with the RTL and
-layout of commit 73bbf5c, gave SIGNOFF PASS. It was run with ``--record``,
-which wrote ``runs/signoff.csv``. The verdict lines:
+A whole run of the sign-off command on ``bp_partition`` gave SIGNOFF PASS at
+commit 6d7c3b6, with the RTL frozen at 6bfd9cc and the layout that commit
+73bbf5c first built (the rebuild from later commits is byte for byte the
+same). It was run with ``--record``, which wrote ``runs/signoff.csv``. An
+earlier run at 73bbf5c had also passed, but the top level's check of its
+levels needs a run on the RTL as it now stands. The verdict lines:
 
 .. code-block:: text
 
@@ -11,32 +14,32 @@ which wrote ``runs/signoff.csv``. The verdict lines:
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 3 s
-   PASS  placement    3 of 3 items passed, 8 s
-   PASS  structure    6 of 6 items passed, 8 s
-   PASS  grid         7 of 7 items passed, 16 s
-   PASS  antenna      1 of 1 items passed, 21 s
-   PASS  crossings    2 of 2 items passed, 33 s
-   PASS  equiv        6 of 6 items passed, 35 s
-   PASS  macros       7 of 7 items passed, 52 s
-   PASS  parasitics   3 of 3 items passed, 67 s
-   PASS  electrical   19 of 19 items passed, 67 s
-   PASS  corners      12 of 12 items passed, 67 s
-   PASS  slack        42 of 42 items passed, 86 s
-   PASS  bench        15 of 15 items passed, 113 s
-   PASS  rtl          6 of 6 items passed, 120 s
-   PASS  constrained  19 of 19 items passed, 125 s
-   PASS  exceptions   3 of 3 items passed, 125 s
-   PASS  clocks       10 of 10 items passed, 130 s
-   PASS  coverage     3 of 3 items passed, 130 s
-   PASS  sdc          20 of 20 items passed, 132 s
-   PASS  routing      6 of 6 items passed, 195 s
-   PASS  power        3 of 3 items passed, 202 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 5 s
+   PASS  structure    6 of 6 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 10 s
+   PASS  antenna      1 of 1 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 29 s
+   PASS  parasitics   3 of 3 items passed, 80 s
+   PASS  corners      12 of 12 items passed, 81 s
+   PASS  electrical   19 of 19 items passed, 82 s
+   PASS  slack        42 of 42 items passed, 82 s
+   PASS  crossings    2 of 2 items passed, 82 s
+   PASS  macros       7 of 7 items passed, 82 s
+   PASS  bench        15 of 15 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  clocks       10 of 10 items passed, 164 s
+   PASS  exceptions   3 of 3 items passed, 164 s
+   PASS  constrained  19 of 19 items passed, 164 s
+   PASS  sdc          20 of 20 items passed, 178 s
+   PASS  rtl          6 of 6 items passed, 190 s
+   PASS  routing      6 of 6 items passed, 193 s
+   PASS  power        3 of 3 items passed, 210 s
    PASS  gatesim      24 of 24 items passed, 219 s
-   PASS  ir           2 of 2 items passed, 226 s
-   PASS  lvs          10 of 10 items passed, 267 s
-   PASS  mutants      2 of 2 items passed, 287 s
-   PASS  drc          3 of 3 items passed, 500 s
+   PASS  ir           2 of 2 items passed, 234 s
+   PASS  lvs          10 of 10 items passed, 275 s
+   PASS  mutants      2 of 2 items passed, 305 s
+   PASS  drc          3 of 3 items passed, 481 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
