@@ -169,7 +169,9 @@ else. The block keeps its own beat count and frames on it as follows.
   the next beat with ``tlast``.
 
 A group of eight beats (two channels for every partition) is written into the
-view store in one write slot. The block takes beats of batch q+1 while it
+view store in one write slot, and ``tready`` is low for one cycle after every
+eighth beat, so the port takes at most eight beats in nine cycles. The block
+takes beats of batch q+1 while it
 computes batch q, and stops taking them (``tready`` low) while batch q+1 is
 loaded and batch q is still being computed. Beats of the first batch of band
 b+1 are taken while band b is resampled.
@@ -216,7 +218,8 @@ Registers sit in the ``clk`` domain and are reached through a request and
 acknowledge handshake from the APB slave. A register access takes five or six
 ``apb_pclk`` cycles, setup phase included, and a ``COS`` access seven or eight.
 Addresses not listed respond with ``pslverr`` and have no effect, and reads of
-them return zero. Writes to read-only registers, and a ``CTRL`` write with
+them return zero. Unused bits read zero, and ``PROGRESS`` and ``RUN_CYCLES``
+reset to zero. Writes to read-only registers, and a ``CTRL`` write with
 ``START`` at 0, complete normally and do nothing. ``RUN_CYCLES`` is cleared by
 an accepted ``START`` and stops at all ones.
 
