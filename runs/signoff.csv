@@ -12,3 +12,17 @@ bp_partition,setup_slack_ns,0.526681
 bp_partition,synth_cells,11333
 bp_partition,timed_endpoints,10810
 bp_partition,wire_length_um,785930
+rata_bp,bench_updates_per_cycle,28.77
+rata_bp,cell_area_um2,617497
+rata_bp,core_area_um2,1.63628e+06
+rata_bp,die_area_um2,6.21946e+06
+rata_bp,excepted_endpoints,346
+rata_bp,exceptions,12
+rata_bp,hold_slack_ns,0.046721
+rata_bp,max_delays_ns,8
+rata_bp,period_ns,8
+rata_bp,power_mw,261.497
+rata_bp,setup_slack_ns,0.430976
+rata_bp,synth_cells,24158
+rata_bp,timed_endpoints,25635
+rata_bp,wire_length_um,2.98216e+06

@@ -1,12 +1,12 @@
 Sign-off of the partition
 =========================
 
-A whole run of the sign-off command on ``bp_partition`` gave SIGNOFF PASS at
-commit 6d7c3b6, with the RTL frozen at 6bfd9cc and the layout that commit
-73bbf5c first built (the rebuild from later commits is byte for byte the
-same). It was run with ``--record``, which wrote ``runs/signoff.csv``. An
-earlier run at 73bbf5c had also passed, but the top level's check of its
-levels needs a run on the RTL as it now stands. The verdict lines:
+A whole run of the sign-off command on ``bp_partition`` gave SIGNOFF PASS with
+the RTL frozen at 6bfd9cc and the layout that commit 73bbf5c first built (the
+rebuild from later commits is byte for byte the same). It was run with
+``--record``, which wrote ``runs/signoff.csv``. An earlier run at 73bbf5c had
+also passed, but the top level's check of its levels needs a run on the RTL as
+it now stands. The verdict lines:
 
 .. code-block:: text
 
