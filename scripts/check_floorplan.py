@@ -297,9 +297,9 @@ def check_scan(check, level, design, settings):
     def reached(net):
         found = []
         seen = {net}
-        todo = [(net, False)]
-        while todo:
-            current, inverted = todo.pop()
+        frontier = [(net, False)]
+        while frontier:
+            current, inverted = frontier.pop()
             for instance, pin in sinks.get(current, []):
                 master = masters.get(instance, '')
                 stage = BUFFER.match(master) or INVERTER.match(master)
@@ -307,7 +307,7 @@ def check_scan(check, level, design, settings):
                     out = outputs.get((instance, 'X' if BUFFER.match(master) else 'Y'))
                     if out and out not in seen:
                         seen.add(out)
-                        todo.append((out, inverted ^ bool(INVERTER.match(master))))
+                        frontier.append((out, inverted ^ bool(INVERTER.match(master))))
                 elif not inverted and not (instance, pin) in drivers_of(current):
                     found.append((instance, pin))
         return found
