@@ -72,6 +72,7 @@ proc mean_latency {clock} {
 }
 
 # Delay each shorter tree at its root
+if {![info exists tree_align_gap]} { set tree_align_gap 0.05 }
 set clocks [lsort -command {apply {{a b} {
     expr {[llength [all_registers -clock $b -edge_triggered]] - [llength [all_registers -clock $a -edge_triggered]]}
 }}} [get_clocks -quiet *]]
@@ -81,7 +82,7 @@ foreach clock [lrange $clocks 1 end] {
     set net [get_name [get_nets -of_objects $port]]
     set latency [mean_latency $clock]
     set added 0
-    while {$core_latency - $latency > 0.05 && $added < 60} {
+    while {$core_latency - $latency > $tree_align_gap && $added < 60} {
         set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name [get_name $clock]_delay \
             -net_name [get_name $clock]_delay]
         set_dont_touch $buffer
@@ -95,19 +96,14 @@ foreach clock [lrange $clocks 1 end] {
 detailed_placement
 
 # Budget the ports against the built tree
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+estimate_parasitics -placement
+read_constraints
 
 # Repair after the tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+if {"cts" in $hold_repair_stages} { repair_timing -hold -hold_margin $cts_hold_margin }
 detailed_placement
 check_placement
 

@@ -63,6 +63,8 @@ proc extract {spef} {
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
     read_corner_spefs $spef {slow fast}
+    read_constraints
+    read_corner_spefs $spef {slow fast}
 }
 
 proc worst {scene side} {
@@ -79,7 +81,8 @@ proc misses {} {
     foreach {scene side} {func_slow max shift_slow max func_fast min shift_fast min func_slow min} {
         set slack [worst $scene $side]
         puts "eco: $scene [expr {$side eq "max" ? "setup" : "hold"}] worst slack $slack ns"
-        if {$slack < 0} { lappend found $scene $side }
+        set floor [expr {$side eq "max" ? 0.0 : $::eco_hold_margin}]
+        if {$slack < $floor} { lappend found $scene $side }
     }
     return $found
 }
@@ -102,7 +105,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalise the changed cells only
 set changed {}

@@ -154,11 +154,13 @@ if {$step eq "global"} {
 
     # Repair on global routes
     estimate_parasitics -global_routing
+    read_constraints
+    estimate_parasitics -global_routing
     puts "route: worst setup slack [worst_setup] ns before repair"
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05
+    if {"route" in $hold_repair_stages} { repair_timing -hold -hold_margin $route_hold_margin }
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $congestion

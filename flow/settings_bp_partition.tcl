@@ -81,7 +81,10 @@ set setup_margin 0.05
 
 # Repair hold after the tree with 0.1 ns in hand, so that the SRAM pins and the
 # chain ports stay clean after routing.
+set hold_repair_stages {cts route eco}
 set cts_hold_margin 0.10
+set route_hold_margin 0.05
+set eco_hold_margin 0.02
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}

@@ -89,9 +89,22 @@ set port_buffer sg13g2_buf_4
 set scan_enable_buffer sg13g2_buf_8
 set setup_margin 0.05
 
-# Repair hold after the tree with 0.1 ns in hand. A run at 0.05 ns left more
-# hold buffers after routing (2.79% of cell area against 2.14%), not fewer.
+# Stop the APB tree's delay chain 0.15 ns short of the core tree
+# Routed wires add about 0.16 ns to the chain of 22 buffers and 0.04 ns to the
+# core tree, so a chain that ends level on placement estimates ends 0.1 ns
+# late after routing.
+set tree_align_gap 0.15
+
+# Repair hold on extracted wires only
+# Global-route estimates put the core tree's registers 0.6 ns later than
+# extraction does at the fast corner, and placement estimates misjudge the two
+# trees by less. Scan shift times both trees as one clock, so repair on
+# estimates padded the APB outputs and the paths between the trees with up to
+# 0.8 ns of hold that the routed design never needed.
+set hold_repair_stages {eco}
 set cts_hold_margin 0.10
+set route_hold_margin 0.05
+set eco_hold_margin 0.05
 set target_utilisation 0.62
 
 # Routing

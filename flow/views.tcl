@@ -84,3 +84,19 @@ proc set_wire_models {} {
     set_routing_layers -signal $routing_layers -clock $routing_layers
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 }
+
+# Read both modes' constraints behind the built tree
+# The port budgets count from the register that is nearest the mean clock
+# arrival when the constraints are read. Without wire delays that pick was
+# 0.2 ns late, and hold repair then padded every output port, so each stage
+# reads the constraints again once its wires are known.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}

@@ -38,17 +38,24 @@ foreach mode {func shift} {
 # Take the wires that the stage has
 # Routed stages are extracted from the database as written, since extraction
 # drops the router's patches.
-switch -glob $stage {
-    5_* { estimate_parasitics -placement; set wires "estimated from placement" }
-    6_* { estimate_parasitics -global_routing; set wires "estimated from global routes" }
-    default {
-        set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-        extract_parasitics -ext_model_file $rules
-        write_spef $results/$stage.spef
-        read_corner_spefs $results/$stage.spef {slow fast}
-        set wires "extracted, at the maximum and minimum RC"
+proc read_wires {stage results} {
+    switch -glob $stage {
+        5_* { estimate_parasitics -placement; set ::wires "estimated from placement" }
+        6_* { estimate_parasitics -global_routing; set ::wires "estimated from global routes" }
+        default {
+            set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+            extract_parasitics -ext_model_file $rules
+            write_spef $results/$stage.spef
+            read_corner_spefs $results/$stage.spef {slow fast}
+            set ::wires "extracted, at the maximum and minimum RC"
+        }
     }
 }
+read_wires $stage $results
+
+# Pick the port budgets' reference on these wires
+read_constraints
+read_wires $stage $results
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -84,15 +84,29 @@ proc read_level {level file scene} {
         read_spef {*}$options -path $part $file
     }
 }
-foreach level {PART TOP} {
-    if {[spef_for $level slow] eq [spef_for $level fast]} {
-        read_level $level [spef_for $level slow] ""
-    } else {
-        foreach corner {slow fast} {
-            foreach scene $scenes($corner) { read_level $level [spef_for $level $corner] $scene }
+proc read_wires {} {
+    foreach level {PART TOP} {
+        if {[spef_for $level slow] eq [spef_for $level fast]} {
+            read_level $level [spef_for $level slow] ""
+        } else {
+            foreach corner {slow fast} {
+                foreach scene $::scenes($corner) { read_level $level [spef_for $level $corner] $scene }
+            }
         }
     }
 }
+read_wires
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked as the constraints are read.
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+read_wires
 
 # Path groups that cross a partition boundary
 # Each group is a name, the modes in which it must hold paths, the partition pins that its paths pass, and the
