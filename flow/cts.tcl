@@ -101,7 +101,7 @@ read_constraints
 
 # Repair after the tree
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 if {"cts" in $hold_repair_stages} { repair_timing -hold -hold_margin $cts_hold_margin }
 detailed_placement

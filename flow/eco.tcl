@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
 
 # Repair on extracted wires
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin $eco_hold_margin
 

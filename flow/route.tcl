@@ -158,7 +158,7 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     puts "route: worst setup slack [worst_setup] ns before repair"
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin 0.05
     if {"route" in $hold_repair_stages} { repair_timing -hold -hold_margin $route_hold_margin }
     detailed_placement

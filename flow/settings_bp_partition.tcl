@@ -16,8 +16,8 @@ set core_margin_y 3.78
 # Each pair's even SRAM faces down and its odd SRAM faces up, so the pins of a pair look at its own logic row
 # and A-odd stands back to back with B-even.
 # Size the logic rows so that the placed cells, about 263,500 um2 with scan and repair, fill 63% of the rows.
-set logic_row_height(A) 215.46
-set logic_row_height(B) 215.46
+set logic_row_height(A) 238.14
+set logic_row_height(B) 238.14
 set floor_stack {
     {sram B odd MX}
     {logic B}
@@ -27,7 +27,9 @@ set floor_stack {
     {sram A even R0}
 }
 set sram_instance_pattern {*}
-set side_strip_width 76.80
+# The side strip is as narrow as its 185 north pins allow on Metal2 and Metal4,
+# because the partition's width sets the outline's ratio.
+set side_strip_width 50.00
 set macro_halo_x 4.80
 set macro_halo_y 3.78
 
@@ -85,6 +87,12 @@ set hold_repair_stages {cts route eco}
 set cts_hold_margin 0.10
 set route_hold_margin 0.05
 set eco_hold_margin 0.02
+
+# Repair slew and load with 20% in hand
+# Sign-off extracts the wires afresh and read slews up to 1% above the limit
+# where the flow's own extraction had them just inside it.
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}

@@ -14,13 +14,15 @@ set core_margin_x 4.80
 set core_margin_y 3.78
 
 # Partitions in a row along the south edge, with plain margins at both ends
-set side_margin 70.0
+# Each margin carries only the 36 chain nets between the strip and an end
+# partition, so it is kept narrow to bring the outline to 2:1.
+set side_margin 25.0
 set part_gap 40.0
 
 # Strip of the top's own cells along the north edge
 # Its height lets the placed cells, about 588,000 um2 with scan and repair, fill 62% of the rows left beside the SRAMs.
 set strip_gap 0.0
-set strip_height 434.70
+set strip_height 457.38
 
 # Band banks along the north edge in the eastern part, pins facing south
 set bank_instance_pattern *
@@ -106,6 +108,12 @@ set cts_hold_margin 0.10
 set route_hold_margin 0.05
 set eco_hold_margin 0.05
 set target_utilisation 0.62
+
+# Repair slew and load with 20% in hand
+# Sign-off extracts the wires afresh and read slews up to 1% above the limit
+# where the flow's own extraction had them just inside it.
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Routing
 # Metal3 keeps more of its tracks than in the partition, because the load, index and band store buses
