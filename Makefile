@@ -178,7 +178,9 @@ check-four-state: $(BUILD)/bp_partition/synth.v $(BUILD)/rata_bp/synth.v
 	$(FOUR_STATE_RUN) --design designs/rata_bp.json --netlist $(BUILD)/rata_bp/synth.v --netlist $(BUILD)/bp_partition/synth.v --work $(CHECKS_DIR)/four_state_synth
 
 FLAT_ENV = KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SDC_FUNC=constraints/rata_bp.func.sdc SDC_SHIFT=constraints/rata_bp.shift.sdc
-check-flat-timing: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v
+# The figures step of each level writes the extraction that flat timing reads.
+check-flat-timing: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v \
+    $(BUILD)/bp_partition/reports/8_final_figures.txt $(BUILD)/rata_bp/reports/8_final_figures.txt
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_fail,$(FLAT_ENV) SDC_FUNC=tests/checks/flat_timing_bad.func.sdc SDC_SHIFT=tests/checks/flat_timing_bad.shift.sdc \
 	    TOP_NETLIST=tests/checks/flat_timing_top_bad.v PART_NETLIST=tests/checks/flat_timing_part_bad.v \
@@ -195,7 +197,8 @@ check-hold: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
 	python3 scripts/hold_buffers.py $(BUILD)/rata_bp/8_final.def $(HOLD_LEFS)
 
 TARGET_LEFS = $(addprefix --lef ,$(KIT_LEF) $(SRAM_LEFS) $(PART_VIEW_LEF))
-check-targets: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+check-targets: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def \
+    $(BUILD)/bp_partition/reports/8_final_figures.txt $(BUILD)/rata_bp/reports/8_final_figures.txt
 	@$(call expect_fail,python3 scripts/check_targets.py --top-def tests/checks/targets_top_bad.def --part-def tests/checks/targets_part_bad.def \
 	    --lef $(KIT_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef tests/checks/targets_partition.lef \
 	    --top-report tests/checks/targets_top_bad.json --part-report tests/checks/targets_part_bad.json \
