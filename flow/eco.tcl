@@ -19,20 +19,12 @@ foreach corner {slow fast} {
 }
 read_db $results/7_route.odb
 
-# Define the scenes behind the built tree
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
+# Define the fast scenes behind the built tree
+# The slow scenes follow once the port budgets have their reference.
+read_constraints
 foreach mode {func shift} {
-    foreach corner {slow fast} {
-        define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner)
-    }
+    define_scene ${mode}_fast -mode $mode -liberty $corner_libs(fast)
 }
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
 set_wire_models
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
@@ -63,8 +55,6 @@ proc extract {spef} {
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
     read_corner_spefs $spef {slow fast}
-    read_constraints
-    read_corner_spefs $spef {slow fast}
 }
 
 proc worst {scene side} {
@@ -87,8 +77,20 @@ proc misses {} {
     return $found
 }
 
+# Pick the port budgets' reference at the fast corner
+# With the slow scenes loaded too, the register picked is the one nearest the
+# mean at both corners. Sign-off times each corner on its own, and its pick at
+# the fast corner read the APB outputs' hold in mode shift 0.045 ns worse.
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_corner_spefs $spef {fast}
+read_constraints
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $corner_libs(slow)
+}
+read_corner_spefs $spef {slow fast}
+
 # Check the routed design
-extract $spef
 set found [misses]
 if {![llength $found]} {
     puts "eco: timing is met, the routed design passes unchanged"

@@ -106,7 +106,9 @@ set tree_align_gap 0.15
 set hold_repair_stages {eco}
 set cts_hold_margin 0.10
 set route_hold_margin 0.05
-set eco_hold_margin 0.05
+# Sign-off's own extraction read the APB outputs' hold in mode shift about
+# 0.04 ns below the flow's, so the ECO keeps 0.08 ns in hand.
+set eco_hold_margin 0.08
 set target_utilisation 0.62
 
 # Repair slew and load with 20% in hand
