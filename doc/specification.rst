@@ -336,7 +336,7 @@ nearest that figure, so it stays.
      - 21
 
 Scan, port buffers, the clock tree and repair add about a quarter: the
-partition has 14,133 cells once routed.
+partition has 14,223 cells once routed (run r20).
 
 Port budgets
 ------------
@@ -372,10 +372,13 @@ Floorplan
    :alt: routed bp_partition
    :align: right
 
-The partition is 876.00 by 1,205.82 um. Its width is one flat SRAM (784.48 um),
-a 4.8 um halo, a 76.8 um side strip and two 4.8 um margins. Its height is four
-SRAMs (4 x 191.34 um), two logic rows of 215.46 um and two 3.78 um margins; the
-rows are sized so that the routed cells (271,291 um2) fill 63% of them. From
+The partition is 849.12 by 1,251.18 um. Its width is one flat SRAM (784.48 um),
+a 4.8 um halo, a 50 um side strip and two 4.8 um margins. Its height is four
+SRAMs (4 x 191.34 um), two logic rows of 238.14 um and two 3.78 um margins; the
+rows are sized so that the placed cells (262,890 um2) fill 63% of them. The
+side strip is as narrow as its 185 north pins allow on Metal2 and Metal4 at
+the 0.48 um pitch (44.4 um), because the partition's width sets the outline's
+ratio. From
 the north the SRAMs stand A-even, A-odd, B-even and B-odd. Each even SRAM faces
 down and each odd SRAM up, so both macros of a pair face the logic row that
 holds the pair's four lanes, and A-odd and B-even stand back to back. The side
@@ -385,10 +388,11 @@ east edge at row B's height. Signals route on Metal1 to Metal5, the supply grid
 is on Metal5 over the SRAMs and on TopMetal1, and the supply pins are on
 TopMetal1.
 
-The top is 3,773.76 by 1,648.08 um (6.22 mm2). The four partitions stand along
-the south edge 39.84 um apart, each step a whole number of 0.48 um sites, with
-plain 70 um margins at the west and east edges. The top's own cells fill a
-434.70 um strip along the north edge at 62%, sized from their measured area.
+The top is 3,576.48 by 1,716.12 um (6.14 mm2, 2.08:1). The four partitions
+stand along the south edge 39.84 um apart, each step a whole number of 0.48 um
+sites, with plain 25 um margins at the west and east edges, which carry only
+the chain nets of the end partitions. The top's own cells fill a 457.38 um
+strip along the north edge at 62%, sized from their measured area.
 The four band banks stand along the strip's north edge in its eastern part,
 pins facing south. The cosine table stands at the west end above ``u_part0``,
 next to the register port and the projection input, because a table in the
@@ -398,10 +402,11 @@ west edge, the pixel stream's on the east edge, and the APB, clock, reset and
 test pins on the north edge, none of them on TopMetal1. The top routes signals
 up to TopMetal1 and its supply on TopMetal2.
 
-The outline is not the 2:1 rectangle of the requirements. Four partitions and
-their channels fix the width at about 3.77 mm, and the measured cell areas fix
-the height at 63% and 62% utilisation. A 2:1 outline would be 1,887 um tall,
-which leaves the top's strip at 32% or the partitions at 42%.
+The measured cells fix the outline's area at 63% and 62% utilisation, so the
+ratio follows from the width alone. A 2:1 outline of 6.14 mm2 would be
+3,504 um wide, which leaves 20 um for each side strip, too little for its
+pins. The outline is therefore 4.2% wider than 2:1, within the 5% that the
+project's target check allows (run records, outline ratio).
 
 Clocks in the layout
 --------------------
@@ -409,8 +414,16 @@ Clocks in the layout
 Each level builds its own tree with clusters of at most eight sinks, because
 the library's fanout limit of 8 applies to clock nets too. In the partition the
 16 lane clock gates and the inverted SRAM clocks hang on the tree, and the
-registers see 1.41 ns of insertion delay with 0.15 ns of skew at the slow
+registers see 1.33 ns of insertion delay with 0.12 ns of skew at the slow
 corner. The top's tree ends level with the partitions' registers, so its own
-registers see 2.54 ns with 0.21 ns of skew. The APB tree is lengthened to end
+registers see 2.18 ns with 0.21 ns of skew. The APB tree is lengthened to end
 with the core tree, because in mode ``shift`` both clock ports carry one
-tester clock.
+tester clock. Its chain of delay buffers is stopped 0.15 ns short of the core
+tree on placement estimates, because routing adds more delay to the chain than
+to the core tree, and both trees end within 0.01 ns of each other after
+routing (2.17 and 2.18 ns).
+
+Hold is repaired at the top only on extracted wires, in the ECO stage, with
+0.08 ns in hand. The estimates of placement and global routing put the core
+tree's registers up to 0.6 ns later than extraction does, and in mode ``shift``
+repair on them padded every path between the two trees.

@@ -179,3 +179,113 @@ on the working tree just before that commit.
      - 0
      - 620,213
      - `hold buffers <hold_buffers.rst>`_
+   * - r15
+     - top
+     - bedd505 (tree)
+     - GDS
+     - +0.310
+     - 0
+     - +0.087
+     - n/a
+     - 0
+     - 610,205
+     - `hold repair <hold_repair.rst>`_
+   * - r16
+     - top
+     - bedd505 (tree)
+     - GDS
+     - +0.402
+     - 0
+     - +0.098
+     - n/a
+     - 0
+     - 602,312
+     - `hold repair <hold_repair.rst>`_
+   * - r17
+     - top
+     - bedd505
+     - GDS
+     - +0.283
+     - 0
+     - +0.070
+     - n/a
+     - 0
+     - 600,870
+     - `hold repair <hold_repair.rst>`_
+   * - r18
+     - partition
+     - 34ad692 (tree)
+     - GDS
+     - +0.145
+     - 0
+     - +0.095
+     - 1,058 / 0
+     - 0
+     - n/a
+     - `outline ratio <outline.rst>`_
+   * - r18
+     - top
+     - 34ad692 (tree)
+     - GDS
+     - +0.497
+     - 0
+     - +0.069
+     - 269 / 0
+     - 0
+     - 599,115
+     - `outline ratio <outline.rst>`_
+   * - r19
+     - partition
+     - 34ad692 (tree)
+     - GDS
+     - +0.320
+     - 0
+     - +0.090
+     - 3,291 / 0
+     - 0
+     - 271,006
+     - `outline ratio <outline.rst>`_
+   * - r19
+     - top
+     - 34ad692 (tree)
+     - GDS
+     - +0.247
+     - 0
+     - +0.071
+     - 125 / 0
+     - 0
+     - 597,516
+     - `outline ratio <outline.rst>`_
+   * - r20
+     - partition
+     - 34ad692
+     - GDS
+     - +0.322
+     - 0
+     - +0.099
+     - 3,332 / 0
+     - 0
+     - 270,926
+     - `outline ratio <outline.rst>`_
+   * - r20
+     - top
+     - 34ad692
+     - GDS
+     - +0.494
+     - 0
+     - +0.070
+     - 156 / 0
+     - 0
+     - 599,051
+     - `outline ratio <outline.rst>`_
+   * - r21
+     - top
+     - 11f9421
+     - GDS
+     - +0.494
+     - 0
+     - +0.096
+     - 156 / 0
+     - 0
+     - 599,516
+     - `hold repair <hold_repair.rst>`_

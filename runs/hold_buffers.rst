@@ -43,5 +43,7 @@ margin went back to 0.1 ns, which rebuilt r13 exactly.
      - 2,207
      - 2.786%
 
-The miss stands in ``signoff/pending``. A shallower top tree, or a clock
-branch for the stream registers that arrives early, are the next things to try.
+The diagnosis above holds for the projection data registers only. The miss
+stood in ``signoff/pending`` until runs r15 to r17 found the main cause in the
+flow rather than in the ports: hold was repaired on wire estimates that
+put the core clock tree later than extraction does (record ``hold_repair.rst``).
