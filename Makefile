@@ -214,7 +214,7 @@ CI_DIR = $(BUILD)/ci
 own_check = if $(2); then echo "$(1): passed"; elif grep -qs '^$(1)\b' signoff/pending; then \
     echo "$(1): failed, listed in signoff/pending"; else echo "$(1): FAILED"; exit 1; fi
 
-.PHONY: signoff
+.PHONY: signoff release
 
 ci:
 	@echo "ci: model and vectors"
@@ -239,12 +239,21 @@ ci:
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the run. The top
+# reads the partition's report, so the partition always runs first.
+SIGNOFF_FLAGS ?=
+
 signoff: finish-part finish-top
 	status=0; \
-	signoff run signoff/bp_partition.toml --out $(SIGNOFF_DIR)/bp_partition || status=1; \
-	signoff run signoff/rata_bp.toml --out $(SIGNOFF_DIR)/rata_bp || status=1; \
+	signoff run signoff/bp_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/bp_partition || status=1; \
+	signoff run signoff/rata_bp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rata_bp || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Release bars at both levels, on the build that make signoff judged
+release: finish-part finish-top
+	signoff run signoff/bp_partition.toml --release --out $(SIGNOFF_DIR)/bp_partition
+	signoff run signoff/rata_bp.toml --release --out $(SIGNOFF_DIR)/rata_bp
 
 # Pictures for the documents
 # The README's pictures are made here from the routed layouts and committed.
