@@ -144,8 +144,8 @@ def main():
     parser.add_argument("--top-ir", type=float, default=1.0, help="static drop at the top, percent")
     parser.add_argument("--max-hold", type=float, default=2.0, help="hold buffers, percent of cell area")
     parser.add_argument("--max-skew", type=float, default=0.5, help="clock skew over the registers in ns")
-    # The top's tree ends level with the partitions' own 1.3 ns, so its mean insertion
-    # is held under a third of the 8 ns period rather than a quarter.
+    # Hold the mean insertion under a third of the period, not a quarter, because the
+    # top's tree must end level with the partitions' registers, 1.33 ns inside them.
     parser.add_argument("--max-insertion", type=float, default=2.67, help="mean clock insertion delay in ns")
     arguments = parser.parse_args()
 
