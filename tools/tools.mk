@@ -31,7 +31,8 @@ endef
 # Equivalence of netlist $(2) of level $(1) with its RTL
 # The checker refuses symbolic links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below. The scan
-# outputs are taken off both designs and scan_en is held at 0, because scan
+# outputs are taken off the reference by synthesis and off a copy of the
+# netlist by scripts/equiv_netlist.py, and scan_en is held at 0, because scan
 # exists only in the netlist. Where the reference holds x (a read past the end
 # of an array, say), an x of the RTL may take any value in the netlist.
 EQUIV_BUDGET_S ?= 3600
@@ -55,10 +56,9 @@ define check-equivalence
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -D,$(DEFINES_$(1))) \
 	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/equiv/in/ref.found \
 	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
-	perl -0pe 's{^(module\s+$(1)\s*\()(.*?)(\)\s*;)}{my ($$h,$$p,$$t)=($$1,$$2,$$3); $$p=~s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}mse; s{^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)}{$$1wire$$2}m' \
-	    $(2) > $(EQUIV_ROOT)/$(1)/equiv/in/net.v
-	$(if $(EQUIV_TIE_$(1)),perl -0pi -e 's#\.scan_in\(\{[^}]*\}\)#.scan_in(4\x27b0000)#g' \
-	    $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(EQUIV_ROOT)/$(1)/equiv/in/net.v)
+	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/equiv/in/net.v \
+	    --top $(1) --remove-output scan_out $(if $(EQUIV_TIE_$(1)),--tie-partition-scan-inputs)
+	$(if $(EQUIV_TIE_$(1)),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
 	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
