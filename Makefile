@@ -161,7 +161,7 @@ expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; els
 
 .PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model ci
 
-checks: check-model check-cells check-scan check-four-state check-flat-timing check-hold check-targets
+checks: check-model check-cells check-scan check-four-state check-flat-timing check-hold check-targets check-handoff
 
 check-model:
 	python3 model/rata_model.py --self-test
@@ -235,7 +235,7 @@ ci:
 	$(MAKE) check-cells CHECK_STAGES="synth final"
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
 	@echo "ci: the project's own checks"
-	$(MAKE) check-scan check-four-state check-flat-timing
+	$(MAKE) check-scan check-four-state check-flat-timing check-handoff
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
@@ -262,6 +262,17 @@ pictures: $(BUILD)/bp_partition/reports/8_final.png $(BUILD)/rata_bp/reports/8_f
 	mkdir -p doc/images
 	convert $(BUILD)/rata_bp/reports/8_final.png -resize 800x -colors 32 doc/images/rata_bp.png
 	convert $(BUILD)/bp_partition/reports/8_final.png -resize 300x -colors 32 doc/images/bp_partition.png
+
+# Worst paths of each routed level
+# One session a corner: setup paths at the slow corner, hold paths at the fast.
+.PHONY: report-paths
+PATH_REPORTS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/$(level)/reports/worst_paths_$(corner).txt))
+report-paths: $(PATH_REPORTS)
+
+$(BUILD)/%/reports/worst_paths_slow.txt $(BUILD)/%/reports/worst_paths_fast.txt &: scripts/worst_paths.tcl \
+    $(BUILD)/%/reports/8_final_figures.txt $(PART_VIEW_FILES)
+	$(call finish_stage,$*,worst_paths_slow,scripts/worst_paths.tcl,CORNER=slow REPORT=$(BUILD)/$*/reports/worst_paths_slow.txt)
+	$(call finish_stage,$*,worst_paths_fast,scripts/worst_paths.tcl,CORNER=fast REPORT=$(BUILD)/$*/reports/worst_paths_fast.txt)
 
 # Layout stages
 -include flow/flow.mk

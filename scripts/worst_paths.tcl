@@ -1,0 +1,53 @@
+# Worst paths of a routed level
+
+set results $::env(RESULTS)
+set report $::env(REPORT)
+source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/views.tcl
+set_thread_count $::env(THREADS)
+
+# Read one corner's views
+# The partition's view of this corner replaces the slow one that the flow names.
+if {$design eq "rata_bp"} {
+    set macro_libs [lmap lib $macro_libs { regsub {_slow\.lib$} $lib _$corner.lib }]
+}
+read_libs
+read_db $results/8_final.odb
+
+# Time both modes behind the built tree
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+foreach mode {func shift} {
+    define_scene $mode -mode $mode -liberty [concat $cell_lib $macro_libs]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set spef $results/8_final_$corner.spef
+if {![file exists $spef]} {
+    puts "worst_paths: FAIL: no $spef"
+    exit 1
+}
+foreach mode {func shift} { read_spef -corner $mode $spef }
+
+# Pick the port budgets' reference on these wires
+read_constraints
+
+# Report the worst paths to distinct endpoints
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+set count [expr {$corner eq "fast" ? 3 : 5}]
+set channel [open $report w]
+puts $channel "# Written by scripts/worst_paths.tcl from 8_final.odb, $corner corner alone"
+close $channel
+foreach mode {func shift} {
+    set_mode $mode
+    with_output_to_variable text {
+        report_checks -scenes $mode -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    }
+    set channel [open $report a]
+    puts $channel "mode $mode, $side paths"
+    puts $channel $text
+    close $channel
+}
+puts "worst_paths: wrote $report"
