@@ -1,28 +1,505 @@
 Integration notes
 =================
 
-Rata-BP is delivered as one hard macro, ``rata_bp``, which contains four copies
-of the hardened partition ``bp_partition``. You place it as one block and see
-only its own pins.
+Rata-BP is delivered as one hard macro, ``rata_bp``. It contains four copies
+of the hardened partition ``bp_partition`` along its south edge and five SRAMs
+of its own in a strip along its north edge. You place it as one block and see
+only its own pins. Ports, registers and stream formats are given in the
+interface document.
+
+Layout figures on this page come from the routed layout that run r23 signs off
+for ``bp_partition`` and run r24 for ``rata_bp``, and each table names its run.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+     - Run
+   * - ``rata_bp``
+     - 3,576.48
+     - 1,716.12
+     - 6.14
+     - r24
+   * - ``bp_partition``, for reference
+     - 849.12
+     - 1,251.18
+     - 1.06
+     - r23
+
+Coordinates are in um from the south-west corner of ``rata_bp``, and spans are
+measured between pin centres. Every signal pin is a shape 0.20 um wide and
+0.72 um deep on the outline. The south edge has no pins.
+
+.. list-table:: Pin groups of ``rata_bp`` (r24)
+   :header-rows: 1
+   :widths: 40 10 8 24 18
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers (pins)
+     - Span (um)
+   * - ``s_axis_proj_*``
+     - west
+     - 131
+     - Metal3 (104), Metal5 (27)
+     - y 1,270.50 to 1,479.66
+   * - ``m_axis_pix_*``
+     - east
+     - 67
+     - Metal3 (63), Metal5 (4)
+     - y 1,308.72 to 1,493.94
+   * - ``apb_*``, ``clk``, ``apb_pclk``, ``rst_n``, ``apb_presetn``,
+       ``scan_en``, ``test_mode``
+     - north
+     - 87
+     - Metal2 (44), Metal4 (43)
+     - x 5.28 to 390.24
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - north
+     - 4
+     - Metal2
+     - x 869.76 to 874.56
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - north
+     - 4
+     - Metal2
+     - x 1,758.72 to 1,763.52
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - north
+     - 4
+     - Metal2
+     - x 2,647.68 to 2,652.48
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - north
+     - 4
+     - Metal2
+     - x 3,536.64 to 3,541.44
+   * - ``VDD``, ``VSS``
+     - across the core
+     - 2
+     - TopMetal2
+     - see `Power`_
+
+Each scan group stands above the side strip of ``u_part0`` to ``u_part3``, next
+to that partition's own chain ends. The clock, reset and test pins lie inside
+the north group as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - x (um)
+   * - ``clk``
+     - Metal2
+     - 126.72
+   * - ``apb_pclk``
+     - Metal2
+     - 249.60
+   * - ``apb_presetn``
+     - Metal4
+     - 335.04
+   * - ``rst_n``
+     - Metal2
+     - 339.84
+   * - ``test_mode``
+     - Metal2
+     - 372.48
+   * - ``scan_en``
+     - Metal4
+     - 390.24
+
+The block was timed with an ``sg13g2_buf_4`` driving every input and 20 fF on
+every output. The LEF states the gate area and the metal behind each input pin.
+Only 23 of the 192 inputs have an antenna diode inside the block (15 bits of
+``s_axis_proj_tdata`` and all eight ``scan_in`` pins), so your router must
+protect long nets into the others.
+
+For reference, each partition has its chain inputs on the west edge, its chain
+outputs on the east edge and its other 186 pins on the north edge above its
+side strip, on the same layers as the top. Its supply pins are vertical
+TopMetal1 straps, 2.20 um wide at a 75.60 um pitch.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+You cannot route over ``rata_bp`` on any layer. Its abstract is written with
+every occupied layer blocked to the outline, and it blocks Metal1 to TopMetal2
+over the whole block. The block itself uses Metal2 to TopMetal1 for signals
+and TopMetal2 for the supply.
+
+The block assumes no halo outside its outline. Its cells keep 4.80 um from the
+west and east edges and 3.78 um from the north and south edges, but its wires
+come closer. A Metal4 wire is centred 0.48 um inside the east edge, and signal
+wires on Metal2 to Metal4 come within 3.36 um of the north edge. The
+obstruction up to the outline, with your router's normal spacing to it, keeps
+your wires clear of them, so no halo is needed for the block's sake. Leave
+routing room in front of the west and east pin groups instead, because 131 and
+67 pins leave the block within about 210 um and 185 um of edge.
+
+Power
+-----
+
+The supply pins are the block's TopMetal2 straps. They run horizontally across
+the core and alternate, one every 37.80 um, so that each net has a pitch of
+75.60 um.
+
+.. list-table:: Supply straps of ``rata_bp`` (r24)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - First centre (um)
+     - Last centre (um)
+     - Straps
+     - x extent (um)
+   * - ``VSS``
+     - TopMetal2
+     - 4.00
+     - 75.60
+     - y 17.38
+     - y 1,680.58
+     - 23
+     - 4.80 to 3,572.70
+   * - ``VDD``
+     - TopMetal2
+     - 4.00
+     - 75.60
+     - y 55.18
+     - y 1,642.78
+     - 22
+     - 4.80 to 3,571.68
+
+The first centre is the core's lower edge (3.78 um) plus the grid's 13.60 um
+offset. Under the straps the top has vertical TopMetal1 straps 2.20 um wide at
+the same pitch, Metal5 straps over its SRAMs and Metal1 rails in its rows. Each
+partition brings its supply up to its TopMetal1 straps, and the top's
+TopMetal2 straps drop vias onto them.
+
+TopMetal2 is the top routing layer and the abstract blocks it over the block,
+so your grid can reach the straps only at their ends. The straps stop 4.80 um
+inside the west edge, and 4.80 um (``VDD``) or 3.78 um (``VSS``) inside the
+east edge. The abstract blocks that margin too, although the block has nothing
+else on TopMetal2 there. Your grid must therefore be allowed to carry its own
+TopMetal2 straps into the outline at the block's y positions, at least 4.00 um
+wide, until they overlap the pin ends.
+
+IR drop
+~~~~~~~
+
+The block's static drop budget is 3% of the supply on each rail, 2% inside a
+partition and 1% in the top's own grid. The sign-off measures each level at
+the workload's average power at the typical corner (1.20 V, 25 C), with each
+rail held ideal over the whole of every pin shape of its level. At the top
+each partition draws the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Share left
+     - Run
+   * - ``bp_partition``
+     - 2%
+     - 0.072% (0.87 mV)
+     - 0.124% (1.49 mV)
+     - 1.88%
+     - r23
+   * - ``rata_bp``, own grid
+     - 1%
+     - 0.151% (1.81 mV)
+     - 0.118% (1.42 mV)
+     - 0.85%
+     - r24
+   * - whole block
+     - 3%
+     - 0.223% at most
+     - 0.242% at most
+     - 2.76%
+     -
+
+Note that these figures hold the whole length of every TopMetal2 strap at the
+ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
+3,566.9 um long and 4.00 um wide, about 892 squares, or 12.9 ohm at the
+technology LEF's 0.0145 ohm per square. A current I drawn evenly along it drops
+I x 12.9 ohm / 8 at its middle. The r24 power spread evenly over the 22 ``VDD``
+straps is 9.9 mA each, which gives about 16 mV (1.3% of 1.20 V), more than the
+0.85% left in the top's share. The horizontal straps and rails below TopMetal2
+carry part of that current, but no run has measured the block fed at the strap
+ends. You must analyse your grid and the block's straps together.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total (mW)
+     - SRAM macros (mW)
+     - Clock (mW)
+     - Leakage (mW)
+     - Run
+   * - ``bp_partition``, each
+     - 49.99
+     - 29.04
+     - 4.65
+     - 0.005
+     - r23
+   * - ``rata_bp``, own cells and SRAMs
+     - 62.07
+     - 18.24
+     - 8.81
+     - 0.009
+     - r24
+   * - ``rata_bp``, whole block
+     - 262.02
+     - 134.40
+     - 27.42
+     - 0.03
+     - r23, r24
+
+The workload is the testbench's ``workload`` run at the typical corner with
+``clk`` at 8 ns. It loads the cosine table and then reconstructs band 32 of a
+slice at full rate, every pixel against the reference model, over 644 us. A
+whole slice repeats this band after band, so the figure is the block's average
+power while it reconstructs. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Clocks
 ------
 
 ``clk`` must be the SoC's 125 MHz clock, a quarter of the 500 MHz DDR3-1000
 clock, and ``apb_pclk`` the 50 MHz peripheral clock. The two are treated as
-asynchronous. Every crossing between them is inside the block, through two-flop
-synchronisers, so no timing relation between the clocks is needed outside. In
-scan shift both ports must carry the same 25 MHz tester clock.
+asynchronous. Every crossing between them is inside the block, through
+two-flop synchronisers, so no timing relation between the clocks is needed
+outside.
 
-Resets
-------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-``rst_n`` and ``apb_presetn`` may be asserted asynchronously and released at
-any time; each is synchronised inside the block. A reset of one domain alone is
-safe, and what it does is given under "Resets" in the interface document. The
-SRAMs keep their contents across a reset, so the cosine table survives a core
-reset but not a power cycle. After power-up you must write the whole table
-before the first run.
+The table gives the delay from each clock pin to its sinks on the flow's own
+extraction, midway between early and late arrival with the 5% derates. Slow is
+1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC.
+The SRAMs are clocked on the falling edge, and their delay counts from that
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 20 20 8
+
+   * - Clock
+     - Sinks
+     - Slow (ns)
+     - Fast (ns)
+     - Run
+   * - ``clk``
+     - 5,442 registers of the top
+     - 2.178 (2.089 to 2.294)
+     - 0.931 (0.908 to 1.011)
+     - r24
+   * - ``clk``
+     - clock pins of ``u_part0`` to ``u_part3``
+     - 0.942 to 0.971
+     - 0.438 to 0.449
+     - r24
+   * - ``clk``
+     - 2,482 registers of a partition, from its own clock pin
+     - 1.330 (1.258 to 1.380)
+     - 0.535 (0.500 to 0.555)
+     - r23
+   * - ``clk``
+     - 5 SRAM clock pins of the top
+     - 2.170 to 2.241
+     - 0.917 to 0.978
+     - r24
+   * - ``clk``
+     - 4 SRAM clock pins of a partition, from its own clock pin
+     - 1.278 to 1.284
+     - 0.500 to 0.505
+     - r23
+   * - ``apb_pclk``
+     - 86 registers
+     - 2.174 (2.172 to 2.176)
+     - 0.922 (0.921 to 0.923)
+     - r24
+
+A partition's registers therefore see about 2.3 ns from the top's ``clk`` pin
+at the slow corner, about 0.1 ns after the top's own registers.
+
+The sign-off extracts the layout again with the technology LEF's via
+resistance (20 ohm a cut from Via1 to Via4), while the flow's extraction, and
+the SPEF and Liberty views of the hand-off, take the tenth of it that the
+layout platform's RC settings give. The long trunk nets of the core tree
+carry many vias, so the sign-off puts that tree later. With the same libraries, its extraction moves the mean arrival at
+the top's ``clk`` registers from 0.99 ns to 1.17 ns at the fast corner (late
+arrival), while the APB tree stays within 0.01 ns. Its mean arrivals are the
+ones that the port budgets of run r24 count from.
+
+.. list-table:: Mean arrival at the registers, sign-off extraction
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow (ns)
+     - Fast (ns)
+     - Run
+   * - ``clk``
+     - registers of the top
+     - 2.342
+     - 1.102
+     - r24
+   * - ``apb_pclk``
+     - registers of the top
+     - 2.168
+     - 0.930
+     - r24
+   * - ``clk``
+     - registers of a partition, from its own clock pin
+     - 1.359
+     - 0.572
+     - r23
+
+Balance your tree against each clock pin as a sink with the insertion delay of
+the top's registers, 2.18 to 2.34 ns slow and 0.93 to 1.10 ns fast for
+``clk``, and 2.17 ns slow and 0.93 ns fast for ``apb_pclk``. The Liberty views
+state the flow's delays on both clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time that your logic and wires may use outside the block.
+It counts from the clock edge at a reference register inside the block, not
+from the clock pin. Each timing run picks as reference the register that stays
+nearest the mean arrival of the built tree over its corners, so the budget
+counts from about the mean arrivals above. A flip-flop of yours that is clocked
+at the same time as the block's registers can therefore spend the whole budget
+on its clock-to-output delay and the wire to the pin. Minimum delays are 0 ns
+in every case, so hold is met when your flip-flops see the same clock arrival
+as the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget (ns)
+   * - ``s_axis_proj_tdata``, ``tvalid``, ``tlast``
+     - in
+     - ``clk``
+     - 5.2
+   * - ``s_axis_proj_tready``
+     - out
+     - ``clk``
+     - 5.2
+   * - ``m_axis_pix_tready``
+     - in
+     - ``clk``
+     - 3.6
+   * - ``m_axis_pix_tdata``, ``tvalid``, ``tlast``
+     - out
+     - ``clk``
+     - 3.6
+   * - ``apb_paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - ``apb_pclk``
+     - 8.0
+   * - ``apb_prdata``, ``pready``, ``pslverr``
+     - out
+     - ``apb_pclk``
+     - 8.0
+   * - ``rst_n``, ``apb_presetn``
+     - in
+     - none
+     - 8.0 from the pin to the synchroniser, clock latency ignored
+   * - every port in scan shift
+     - both
+     - tester clock, 40 ns
+     - 12.0
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift both ``clk`` and ``apb_pclk`` must carry the same 25 MHz tester
+clock, which the block times as one clock with no skew between the two pins.
+On the sign-off's extraction the core tree ends about 0.17 ns after the APB
+tree, and the smallest hold slack of run r24 in shift, 0.033 ns at the fast
+corner, is on a path from an APB register into a core register. A tester clock
+that reaches ``apb_pclk`` earlier than ``clk`` takes this margin one for one. A
+later one takes the margin of the paths from the core tree into the APB tree
+instead, 0.34 ns at the fast corner on the same extraction (measured with the
+timer, not reported by the run). Drive both pins from one point, so that
+``apb_pclk`` arrives no earlier than ``clk`` and at most about 0.3 ns later.
+
+Resets and bring-up
+-------------------
+
+``rst_n`` and ``apb_presetn`` are active low. Each may be asserted
+asynchronously and released at any time, and each is released inside the
+block by a two-stage synchroniser on its own clock, so the clock must run for
+the release to take effect. ``rst_n`` is also synchronised into the APB domain.
+``test_mode`` holds both resets inactive, so it must be 0 whenever a reset is
+meant to act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Event
+     - Core (``clk`` domain)
+     - APB slave
+     - SRAMs, cosine table included
+   * - ``rst_n`` alone
+     - any run is abandoned, a beat or pixel in flight is lost, registers take
+       their reset values (``BANDS`` is 0x3F00 again)
+     - an access waiting for the core, or started before the release has
+       reached the APB domain, completes with ``pslverr`` and has no effect
+     - kept, with any ``COS`` write that had reached the table
+   * - ``apb_presetn`` alone
+     - not disturbed, a running slice goes on, and an access already passed
+       to the core completes there
+     - the access in progress is abandoned and its response lost
+     - kept
+   * - power-up
+     - unknown until ``rst_n`` has acted
+     - unknown until ``apb_presetn`` has acted
+     - undefined
+   * - scan test
+     - holds scan data
+     - holds scan data
+     - may be overwritten (see `Test`_)
+
+After power-up and after every scan test, bring the block up in this order:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, assert both resets and start both
+   clocks.
+#. Release both resets, in either order.
+#. Read ``ID`` until it returns 0x5242_0008 without ``pslverr``, which shows
+   that the core's release has reached the APB domain.
+#. Write the whole cosine table, ``COS[0]`` to ``COS[255]`` at 0x400 to 0x7FC,
+   with the values of the specification (section "Cosine table"). Each write
+   takes seven or eight ``apb_pclk`` cycles, about 41 us for the table at
+   50 MHz.
+#. Write ``BANDS`` if the run is not a whole slice, and write 1 to
+   ``CTRL.START``.
+
+The table is not touched by either reset, so it needs loading again only after
+a power cycle or a scan test. The view and band SRAMs also keep their contents,
+but every run rewrites what it reads.
 
 Projection producer
 -------------------
@@ -34,10 +511,9 @@ A row-major stream would need a masked write for every sample and would stall
 the chain about three times as long as it computes. The producer sends the
 whole sinogram once for every band of a run, 64 times for a full slice.
 
-The block takes the stream into a register at its west edge without any logic
-in front of it, and drives ``tready`` from a register. The producer's
-launching flops and ``tready`` capture may therefore use 5.2 ns of the 8 ns
-period, as the specification's budget states.
+The block takes the stream into a register at its west edge with no logic in
+front of it, and drives ``tready`` from a register. This is why the 5.2 ns
+budget of the projection stream is left to the producer.
 
 Pixel consumer
 --------------
@@ -45,23 +521,170 @@ Pixel consumer
 Pixels leave in band order, not row order, each with its coordinates, and every
 pixel of the slice leaves exactly once. A consumer that writes the slice to
 memory uses the coordinates as the address. ``tlast`` marks the last pixel of
-the run. The block may be stalled by ``tready`` at any time; a long stall stops
-the computation once the band store is needed again.
+the run. The block may be stalled by ``tready`` at any time, and a long stall
+stops the computation once the band store is needed again.
 
 Register port
 -------------
 
 A register access takes five or six ``apb_pclk`` cycles, and a cosine-table
-access seven or eight, because each crosses into the core domain. Accesses made while the core is in
-reset complete with ``pslverr``. The cosine table cannot be read or written
-while a run is in progress.
+access seven or eight, because each crosses into the core domain. Accesses
+made while the core is in reset complete with ``pslverr``. The cosine table
+cannot be read or written while a run is in progress.
 
-Physical view
--------------
+Test
+----
 
-The projection stream's pins are on the west edge, the pixel stream's on the
-east edge, and the APB, clock, reset and test pins on the north edge. Signals
-use Metal1 to TopMetal1, and the supply grid is on TopMetal2, which you connect
-to from above. The block's static IR drop, measured from its TopMetal2 supply,
-is held within 3% per rail, shared as 1% in the top level's grid and 2% inside
-each partition.
+Every flip-flop of the block is a scan flip-flop, 15,435 in all, on eight
+chains. Top chain k runs from ``scan_in[k]`` through a segment of the top's own
+flip-flops and then through two chains of partition ``u_part`` k/2, its chains
+0 and 1 for even k and 2 and 3 for odd k, to ``scan_out[k]``. There is no
+compression. The lengths below were traced and shifted by the project's scan
+shift check on the r24 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Top segment
+     - Partition chains
+     - Falling edge
+     - Shift cycles
+   * - 0
+     - 1,930
+     - 691
+     - ``u_part0`` 0, 1 (1,239)
+     - 174
+     - 1,927
+   * - 1
+     - 1,929
+     - 690
+     - ``u_part0`` 2, 3 (1,239)
+     - 151
+     - 1,926
+   * - 2
+     - 1,930
+     - 691
+     - ``u_part1`` 0, 1 (1,239)
+     - 176
+     - 1,927
+   * - 3
+     - 1,929
+     - 690
+     - ``u_part1`` 2, 3 (1,239)
+     - 152
+     - 1,926
+   * - 4
+     - 1,929
+     - 690
+     - ``u_part2`` 0, 1 (1,239)
+     - 183
+     - 1,926
+   * - 5
+     - 1,930
+     - 691
+     - ``u_part2`` 2, 3 (1,239)
+     - 157
+     - 1,927
+   * - 6
+     - 1,929
+     - 690
+     - ``u_part3`` 0, 1 (1,239)
+     - 171
+     - 1,926
+   * - 7
+     - 1,929
+     - 690
+     - ``u_part3`` 2, 3 (1,239)
+     - 148
+     - 1,926
+
+The partition's chains hold 620, 619, 620 and 619 flip-flops. The falling-edge
+flip-flops are the registers that capture SRAM read data at the macro pins,
+256 in each partition and 288 in the top. Each chain segment starts with one
+rising-edge flip-flop of the core clock, then takes all its falling-edge
+flip-flops, then the rising-edge ones. Every change of edge is therefore a
+half-cycle transfer of 20 ns, and no lockup latches are used. Each of the three
+falling-edge groups in a chain saves one shift cycle, so the longest chains
+need 1,927 cycles to load. The 86 flip-flops of the APB clock tree all lie in
+chain 0, and no chain ends on the first stage of a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` and ``apb_pclk``
+   * - function
+     - 0
+     - 0
+     - 125 MHz and 50 MHz
+   * - shift
+     - 1
+     - 1
+     - one 25 MHz tester clock
+   * - capture
+     - 1
+     - 0
+     - one pulse of the tester clock
+
+``test_mode`` opens every clock gate and holds both resets inactive. In
+function ``scan_out`` is undefined. Both timing modes hold ``scan_en`` and
+``test_mode`` constant, so their own paths to the flip-flops and clock gates
+were not timed. Change them with the tester clock stopped, or a whole 40 ns
+period before the next rising edge. The shift mode times the flip-flops' data
+inputs as well as their scan inputs at 40 ns, which covers a capture pulse of
+the tester clock. Capture at the functional clocks was not timed with
+``test_mode`` at 1. The scan shift check drives ``scan_in`` 5 ns after the
+rising edge and strobes ``scan_out`` 5 ns before it.
+
+The block does not provide the following:
+
+- Test patterns. No ATPG was run, and there is no fault coverage figure.
+- Memory test. The SRAMs are the ``_bist`` variants of the kit's macros, but
+  the SRAM wrappers tie every BIST pin inactive (``A_BIST_EN``,
+  ``A_BIST_CLK`` and the BIST address, data and controls at 0), and there is
+  no BIST controller. The cosine table can be written and read over APB, and
+  the view and band SRAMs are reached only through a reconstruction.
+- Protection of the SRAMs during shift. Their enables come from scan
+  flip-flops and are not gated by ``test_mode``, so shifting can write the
+  SRAMs at random. Load the cosine table again after every scan test.
+
+What was not checked
+--------------------
+
+The sign-off passed at both levels, but it leaves these items open.
+
+- Electromigration. The drop analysis writes the current of every supply
+  segment, but no run judged current density, on the supply or on signals.
+- Dynamic IR drop. Only the static drop at the workload's average power was
+  measured, with each level's pins held ideal (see `IR drop`_).
+- Crosstalk and signal integrity. Timing reads the extracted coupling
+  capacitance as capacitance to ground, and no crosstalk delay or noise
+  analysis was run.
+- Metal density. No metal fill was inserted, and the design rule runs did not
+  check density. Fill over the block and its density check are left to the
+  SoC.
+- Design rules inside the macros and across their edges. The top's design rule
+  run (r24) reads each partition and the kit's SRAMs as black boxes, and each
+  partition's run (r23) reads its four SRAMs the same way. The SRAMs were
+  therefore checked by no run, and neither were the top's shapes against the
+  partitions' own shapes near their edges. The delivered GDS contains the
+  partitions and the SRAMs in full.
+- Antenna across the partition boundary. The antenna check is
+  ``check_antennas`` on the routed wires of each level, and it passed at both.
+  At the top it sees of a partition only what the partition's abstract states,
+  so the metal on both sides of a partition pin is not added up, which is a
+  known gap of OpenROAD abstracts. Every partition input has a diode inside,
+  which bounds the exposure.
+- Layout versus schematic inside the macros. The top's run reads the
+  partitions and the SRAMs as black boxes and compares them at their edges.
+  Each partition passed its own comparison (r23) with its SRAMs as black boxes,
+  so the inside of the kit's SRAMs was not compared.
+- Timing across the partition boundary. The sign-off times the top with the
+  partition's Liberty views. The project's flat timing check, which times the
+  paths between the top and the partitions on both netlists and extractions,
+  passed on this layout with at least 1.04 ns of setup and 0.28 ns of hold
+  slack.

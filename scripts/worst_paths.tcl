@@ -23,7 +23,8 @@ foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
-set spef $results/8_final_$corner.spef
+# Take sign-off's extraction where SPEF names it, to read its margins
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$results/8_final_$corner.spef"}]
 if {![file exists $spef]} {
     puts "worst_paths: FAIL: no $spef"
     exit 1
@@ -37,7 +38,7 @@ read_constraints
 set side [expr {$corner eq "fast" ? "min" : "max"}]
 set count [expr {$corner eq "fast" ? 3 : 5}]
 set channel [open $report w]
-puts $channel "# Written by scripts/worst_paths.tcl from 8_final.odb, $corner corner alone"
+puts $channel "# Written by scripts/worst_paths.tcl from 8_final.odb, $corner corner alone, wires from [file tail $spef]"
 close $channel
 foreach mode {func shift} {
     set_mode $mode
@@ -47,6 +48,10 @@ foreach mode {func shift} {
     }
     set channel [open $report a]
     puts $channel "mode $mode, $side paths"
+    foreach bound {0.05 0.10 0.20} {
+        set paths [find_timing_paths -scenes $mode -path_delay $side -slack_max $bound -group_path_count 1000000 -endpoint_path_count 1]
+        puts $channel "mode $mode: [llength $paths] endpoints with $side slack under $bound ns"
+    }
     puts $channel $text
     close $channel
 }
