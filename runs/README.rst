@@ -289,3 +289,36 @@ on the working tree just before that commit.
      - 0
      - 599,516
      - `hold repair <hold_repair.rst>`_
+   * - r22
+     - top
+     - 0d96724 with ``via_resistance.patch``
+     - GDS
+     - +0.188
+     - 0
+     - +0.082
+     - 178 / 0
+     - 0
+     - 610,575
+     - `via resistance <via_resistance.rst>`_
+   * - r23
+     - partition
+     - 0d96724
+     - GDS
+     - +0.322
+     - 0
+     - +0.099
+     - 3,354 / 0
+     - 0
+     - 270,926
+     - `closure <closure.rst>`_
+   * - r24
+     - top
+     - 0d96724
+     - GDS
+     - +0.494
+     - 0
+     - +0.096
+     - 178 / 0
+     - 0
+     - 599,516
+     - `closure <closure.rst>`_
