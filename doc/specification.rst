@@ -376,8 +376,8 @@ The partition is 849.12 by 1,251.18 um. Its width is one flat SRAM (784.48 um),
 a 4.8 um halo, a 50 um side strip and two 4.8 um margins. Its height is four
 SRAMs (4 x 191.34 um), two logic rows of 238.14 um and two 3.78 um margins; the
 rows are sized so that the placed cells (262,890 um2) fill 63% of them. The
-side strip is as narrow as its 185 north pins allow on Metal2 and Metal4 at
-the 0.48 um pitch (44.4 um), because the partition's width sets the outline's
+side strip is as narrow as its 186 north pins allow on Metal2 and Metal4 at
+the 0.48 um pitch (44.6 um), because the partition's width sets the outline's
 ratio. From
 the north the SRAMs stand A-even, A-odd, B-even and B-odd. Each even SRAM faces
 down and each odd SRAM up, so both macros of a pair face the logic row that
@@ -400,7 +400,9 @@ middle of the strip left too few tracks for the load and band store buses
 (run records, top-level congestion). The projection stream's pins are on the
 west edge, the pixel stream's on the east edge, and the APB, clock, reset and
 test pins on the north edge, none of them on TopMetal1. The top routes signals
-up to TopMetal1 and its supply on TopMetal2.
+up to TopMetal1 and its supply on TopMetal2. The static drop of 3% allowed on
+each rail is shared as 2.0% inside a partition and 1.0% in the top's own grid,
+because the drops of the two levels add.
 
 The measured cells fix the outline's area at 63% and 62% utilisation, so the
 ratio follows from the width alone. A 2:1 outline of 6.14 mm2 would be

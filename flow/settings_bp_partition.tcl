@@ -27,7 +27,7 @@ set floor_stack {
     {sram A even R0}
 }
 set sram_instance_pattern {*}
-# The side strip is as narrow as its 185 north pins allow on Metal2 and Metal4,
+# The side strip is as narrow as its 186 north pins allow on Metal2 and Metal4,
 # because the partition's width sets the outline's ratio.
 set side_strip_width 50.00
 set macro_halo_x 4.80

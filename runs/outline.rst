@@ -8,7 +8,7 @@ channels and two end margins. Each partition was one flat SRAM (784.48 um), its
 halo and core margins, and a 76.8 um side strip, and each end margin was 70 um.
 
 The side strip carries the north pins and the vertical nets between the logic
-rows. The partition has 185 north pins, which need at least 44.4 um of edge on
+rows. The partition has 186 north pins, which need at least 44.6 um of edge on
 Metal2 and Metal4 at the 0.48 um pitch. The end margins carry only the 36 chain
 nets between the strip and the end partitions. Two layouts were built in a
 separate work tree, each through the ECO stage at both levels, with the logic
