@@ -194,8 +194,9 @@ the line below:
 Checks
 ------
 
-The package passed these checks on the release runs r23 (bp_partition) and
-r24 (rata_bp).
+The package passed these checks on runs r23 (bp_partition) and r24
+(rata_bp), built from a fresh clone at commit 0d96724, the release of
+version 1.0.
 
 .. list-table::
    :header-rows: 1
