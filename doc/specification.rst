@@ -99,7 +99,7 @@ in 32-bit two's complement. The order of the additions does not change S.
 Resampling
 ~~~~~~~~~~
 
-For pixel (x, y), ``U = 2x - 511`` and ``V = 2y - 511`` (odd, |U|, |V| ≤ 511) and
+For pixel (x, y), ``U = 2x - 511`` and ``V = 2y - 511`` (odd, ``|U|, |V| ≤ 511``) and
 ``Q = U² + V²``. The pixel belongs to band b when
 ``(8b - 1)² ≤ Q < (8b + 7)²`` (lower bound 0 for b = 0) and lies outside the
 slice's circle when ``Q ≥ 511²``; outside pixels are zero.
