@@ -322,3 +322,25 @@ on the working tree just before that commit.
      - 0
      - 599,516
      - `closure <closure.rst>`_
+   * - r25
+     - partition
+     - 8a07abd with ``via_resistance_stages.patch``
+     - GDS
+     - +0.308
+     - 0
+     - +0.083
+     - 3,511 / 0
+     - 0
+     - 271,258
+     - `via resistance <via_resistance.rst>`_
+   * - r25
+     - top
+     - 8a07abd with ``via_resistance_stages.patch``
+     - GDS
+     - +0.238
+     - 0
+     - +0.105
+     - 146 / 0
+     - 0
+     - 601,557
+     - `via resistance <via_resistance.rst>`_

@@ -285,7 +285,9 @@ were lost, the flow would first take the LEF's via resistance in every stage
 and size the APB tree's delay chain against the core tree that sign-off sees.
 Run r22 showed that correcting the ECO's extraction alone is not enough: the
 ECO then needed 1,439 cells and pushed the core tree's insertion delay over
-its bar.
+its bar. Run r25, with the LEF's vias in every stage, raised sign-off's hold
+margin at the top to +0.130 ns for +0.326 ns of setup and 1.50% of hold
+buffers, on sign-off's slack check alone.
 
 Partition side strip
 ~~~~~~~~~~~~~~~~~~~~

@@ -62,9 +62,49 @@ off.
 
 The APB tree's delay chain is sized at the clock tree stage on wire estimates,
 and it ends 0.17 ns early only once the vias are extracted as sign-off does.
-The first change is therefore to give every stage the LEF's via resistance,
-so that the chain is sized against the core tree that sign-off sees, and to
-size the chain's gap again. That change moves the whole layout from placement
-on and was not made for this release. The signed-off layout keeps the
-platform's values, and its sign-off margins are given in the closure record
-(``closure.rst``).
+Run r25 therefore gave every stage the LEF's via resistance, in the database
+and in the wire estimates, with the extraction of run r22 and the chain's gap
+unchanged (``via_resistance_stages.patch`` on commit 8a07abd). Both levels were
+laid out again from synthesis. Sign-off's slack check alone
+(``signoff run --only slack``) was run on both, and no other check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Hold buffers
+     - Flow setup, hold (ns)
+     - Sign-off setup, hold (ns)
+   * - partition
+     - r23 (released)
+     - 55, 0.15%
+     - +0.322, +0.099
+     - +0.486, +0.120
+   * - partition
+     - r25
+     - 96, 0.26%
+     - +0.308, +0.083
+     - +0.498, +0.105
+   * - top
+     - r24 (released)
+     - 804, 1.03%
+     - +0.494, +0.096
+     - +0.624, +0.033
+   * - top
+     - r25
+     - 1,207, 1.50%
+     - +0.238, +0.105
+     - +0.326, +0.130
+
+With the LEF's vias in every stage, the flow's hold at the top lies within
+0.03 ns of sign-off's, against 0.16 ns before, and sign-off's hold margin at
+the top rises from +0.033 to +0.130 ns. The top's setup margin falls from
++0.624 to +0.326 ns, and its hold buffers rise to 1.50% of the cell area. The
+core tree's mean insertion delay is 2.357 ns at the slow corner, under its
+2.67 ns bar. This is the first change for a next version. It was not made for
+release 1.0, whose layout was already signed off, and run r25 has had no
+whole sign-off run.
+
+The signed-off layout keeps the platform's values, and its sign-off margins
+are given in the closure record (``closure.rst``).
