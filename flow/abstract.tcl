@@ -33,8 +33,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Extract the wires
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_wires
 write_spef $views/${design}_$corner.spef
 scale_spef $views/${design}_$corner.spef $views/${design}_${corner}_rc.spef $corner_capacitance($corner)
 read_spef $views/${design}_${corner}_rc.spef

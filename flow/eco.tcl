@@ -47,12 +47,11 @@ if {[info exists side_strip_width]} {
 }
 
 # Time on extracted wires
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set spef $results/7_eco_in.spef
 set diode sg13g2_antennanp
 
 proc extract {spef} {
-    extract_parasitics -ext_model_file $::rules
+    extract_wires
     write_spef $spef
     read_corner_spefs $spef {slow fast}
 }
@@ -81,7 +80,7 @@ proc misses {} {
 # With the slow scenes loaded too, the register picked is the one nearest the
 # mean at both corners. Sign-off times each corner on its own, and its pick at
 # the fast corner read the APB outputs' hold in mode shift 0.045 ns worse.
-extract_parasitics -ext_model_file $rules
+extract_wires
 write_spef $spef
 read_corner_spefs $spef {fast}
 read_constraints

@@ -62,7 +62,7 @@ set problems [expr {$markers + $antennas + $unplaced + $loose}]
 # Write the final views
 # The constraints are read on extracted wires, so that the written port
 # budgets count from the register nearest the mean clock arrival.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_wires
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

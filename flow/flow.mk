@@ -8,7 +8,7 @@ PART_VIEWS_rata_bp = $(PART_LEF) $(PART_LIB)
 
 PICTURE_RUN ?= openroad -no_init -no_splash -exit
 
-FLOW_COMMON = flow/views.tcl flow/settings_$(1).tcl $(KIT_VIEWS) $(PART_VIEWS_$(1))
+FLOW_COMMON = flow/views.tcl flow/wire_rc.tcl flow/settings_$(1).tcl $(KIT_VIEWS) $(PART_VIEWS_$(1))
 FLOW_ENV = FLOW_DIR=flow LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) \
     SDC_FUNC=constraints/$(1).func.sdc SDC_SHIFT=constraints/$(1).shift.sdc \
     PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)

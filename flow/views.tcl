@@ -80,9 +80,15 @@ proc read_corner_spefs {spef corners} {
 
 proc set_wire_models {} {
     global routing_layers layer_adjustment
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::env(FLOW_DIR)/wire_rc.tcl
     set_routing_layers -signal $routing_layers -clock $routing_layers
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+}
+
+# Extract the routed wires
+proc extract_wires {} {
+    source $::env(FLOW_DIR)/wire_rc.tcl
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }
 
 # Read both modes' constraints behind the built tree

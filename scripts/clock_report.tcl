@@ -37,14 +37,24 @@ foreach mode {func shift} {
 
 # Take the wires that the stage has
 # Routed stages are extracted from the database as written, since extraction
-# drops the router's patches.
+# drops the router's patches. SIGNOFF_SPEF_DIR names sign-off's own corner
+# extractions instead, which already carry their corner's scaling, so that
+# the flow's timer can be compared with sign-off's on the same wires.
 proc read_wires {stage results} {
+    if {[info exists ::env(SIGNOFF_SPEF_DIR)]} {
+        foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+            set spef $::env(SIGNOFF_SPEF_DIR)/$name.spef
+            if {![file readable $spef]} { error "clock_report: cannot read $spef" }
+            foreach mode {func shift} { read_spef -corner ${mode}_$corner $spef }
+        }
+        set ::wires "from sign-off's extraction"
+        return
+    }
     switch -glob $stage {
         5_* { estimate_parasitics -placement; set ::wires "estimated from placement" }
         6_* { estimate_parasitics -global_routing; set ::wires "estimated from global routes" }
         default {
-            set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-            extract_parasitics -ext_model_file $rules
+            extract_wires
             write_spef $results/$stage.spef
             read_corner_spefs $results/$stage.spef {slow fast}
             set ::wires "extracted, at the maximum and minimum RC"
@@ -60,7 +70,7 @@ read_wires $stage $results
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 file mkdir $results/reports
-set report $results/reports/${stage}_figures.txt
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$results/reports/${stage}_figures.txt"}]
 set channel [open $report w]
 proc note {line} {
     puts "clock_report: $line"
@@ -108,7 +118,7 @@ proc scene_tns {scene side} {
     }
     return $total
 }
-foreach {scene side} {func_slow max func_fast max func_slow min func_fast min shift_slow max shift_fast min} {
+foreach {scene side} {func_slow max func_fast max func_slow min func_fast min shift_slow max shift_fast max shift_slow min shift_fast min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set worst [scene_slack $scene $side]
     note [format "%-10s %-5s worst slack %8s ns, TNS %.3f ns" $scene $check $worst [scene_tns $scene $side]]
