@@ -248,7 +248,23 @@ signoff: finish-part finish-top
 	signoff run signoff/bp_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/bp_partition || status=1; \
 	signoff run signoff/rata_bp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rata_bp || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) flow-vs-signoff || status=1; \
 	exit $$status
+
+# Flow against sign-off on the same layouts
+# The flow's timer runs once more on sign-off's own extraction, which splits
+# each gap into the extraction's share and the timer's.
+.PHONY: flow-vs-signoff
+RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
+flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level).rst)
+
+$(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SIGNOFF_DIR)/%/report.json \
+        scripts/clock_report.tcl scripts/flow_vs_signoff.py
+	@mkdir -p $(CHECKS_DIR)
+	$(call finish_stage,$*,8_final_signoff_wires,scripts/clock_report.tcl,STAGE=8_final \
+	    SIGNOFF_SPEF_DIR=$(SIGNOFF_DIR)/$*/parasitics REPORT=$(BUILD)/$*/reports/8_final_signoff_wires.txt)
+	python3 scripts/flow_vs_signoff.py --level $* --run "$(RUN_NAME)" --flow $(BUILD)/$*/reports/8_final_figures.txt \
+	    --flow-signoff-wires $(BUILD)/$*/reports/8_final_signoff_wires.txt --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
 
 # Release bars at both levels, on the build that make signoff judged
 release: finish-part finish-top
