@@ -21,9 +21,11 @@ foreach master $macro_masters {
 }
 
 # Add the partition's views at the top
+# PART_LIB names the slow view, so a session of another corner reads that
+# corner's view in its place.
 if {$design eq "rata_bp"} {
     lappend macro_lefs $::env(PART_LEF)
-    if {$::env(PART_LIB) ne ""} { lappend macro_libs $::env(PART_LIB) }
+    if {$::env(PART_LIB) ne ""} { lappend macro_libs [regsub {_slow\.lib$} $::env(PART_LIB) _$corner.lib] }
 }
 
 proc read_lefs {} {

@@ -7,10 +7,6 @@ source $::env(FLOW_DIR)/views.tcl
 set_thread_count $::env(THREADS)
 
 # Read one corner's views
-# The partition's view of this corner replaces the slow one that the flow names.
-if {$design eq "rata_bp"} {
-    set macro_libs [lmap lib $macro_libs { regsub {_slow\.lib$} $lib _$corner.lib }]
-}
 read_libs
 read_db $results/8_final.odb
 
