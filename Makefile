@@ -371,18 +371,29 @@ handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l README.rst scripts $(LEVELS)
 
-# Check the package from its own files and the kit alone
-# The bad constraints must be rejected first. The package's cell-list scripts
-# then run from inside it, as its README shows.
-HANDOFF_CHECK = python3 scripts/check_handoff.py --package $(HANDOFF_DIR) --kit $(KIT) --pnr '$(PNR_RUN)' --threads $(THREADS)
+# Check the package from its own files and the kit alone, and its timing
+# views against the routed layouts
+# The bad constraints must be rejected first, and so must a view of the top
+# written with the platform's via resistance, as release 1.0's were. That view
+# must fail on its differences alone (status 3), so that a session that cannot
+# run is not taken for a rejection. The package's cell-list scripts then run
+# from inside it, as its README shows.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_CHECK = python3 scripts/check_handoff.py --package $(HANDOFF_DIR) --kit $(KIT) --pnr '$(PNR_RUN)' --threads $(THREADS) \
+    --layout $(BUILD) --rules $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_KIT = $(abspath $(CHECKS_DIR))/handoff_kit
+HANDOFF_BAD_VIEW = $(CHECKS_DIR)/handoff_bad_view/rata_bp_slow.lib
 
 check-handoff: handoff
 	@mkdir -p $(CHECKS_DIR)
-	@$(call expect_fail,$(HANDOFF_CHECK) --level bp_partition --mode func --sdc tests/checks/handoff_bad.func.sdc \
+	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --mode func --sdc tests/checks/handoff_bad.func.sdc \
 	    --work $(CHECKS_DIR)/handoff_bad,check-handoff)
-	@$(call expect_fail,$(HANDOFF_CHECK) --level bp_partition --mode func --sdc tests/checks/handoff_bad_pin.func.sdc \
+	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --mode func --sdc tests/checks/handoff_bad_pin.func.sdc \
 	    --work $(CHECKS_DIR)/handoff_bad_pin,check-handoff)
+	$(HANDOFF_CHECK) --level rata_bp --corner slow --platform-rc $(PLATFORM_DIR)/setRC.tcl --write-view $(HANDOFF_BAD_VIEW) \
+	    --work $(CHECKS_DIR)/handoff_bad_view
+	@$(call expect_fail,$(HANDOFF_CHECK) --only views --level rata_bp --corner slow --liberty $(HANDOFF_BAD_VIEW) \
+	    --work $(CHECKS_DIR)/handoff_bad_view; test $$? -ne 3,check-handoff)
 	$(HANDOFF_CHECK) --work $(CHECKS_DIR)/handoff --report $(CHECKS_DIR)/handoff/slack.txt
 	cd $(HANDOFF_DIR) && python3 scripts/setup_kit.py --kit $(KIT) --out $(HANDOFF_KIT)
 	cd $(HANDOFF_DIR) && python3 scripts/check_cells.py rata_bp/rata_bp.v --top rata_bp \

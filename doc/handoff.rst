@@ -212,8 +212,9 @@ version 1.0.
    * - Hand-off package
      - ``make check-handoff``
      - every file present and none unlisted, each SDC read alone without
-       error or unresolved object, and worst slacks within 10 ps of the
-       working constraints
+       error or unresolved object, worst slacks within 10 ps of the
+       working constraints, and every clock-to-output, setup and hold arc of
+       each view within 30 ps of the routed layout
    * - Approved cells
      - ``make check-cells CHECK_STAGES="synth final"``
      - no instance outside the approved list in the synthesized and final
@@ -228,3 +229,11 @@ fast corner. It compares the worst setup slack at the slow corner and the
 worst hold slack at the fast corner with those of the working constraints on
 the same data. It also runs the two scripts from inside the package on both
 netlists.
+
+It then compares each timing view with the routed layout that it models.
+The clock-to-output time of every output and the setup and hold requirement
+of every input, for ``clk`` and, at the top, ``apb_pclk``, are timed once on
+an instance of the view and once on the layout, extracted afresh with the
+technology LEF's via resistance. Every arc must agree within 0.030 ns at
+every corner, so the clock insertion that the views carry is the one that
+sign-off sees.
