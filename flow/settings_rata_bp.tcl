@@ -92,13 +92,13 @@ set scan_enable_buffer sg13g2_buf_8
 set setup_margin 0.05
 
 # Stop the APB tree's delay chain 0.15 ns short of the core tree
-# Routed wires add about 0.16 ns to the chain of 22 buffers and 0.04 ns to the
-# core tree, so a chain that ends level on placement estimates ends 0.1 ns
-# late after routing.
+# Routed wires add about 0.04 ns to the chain of 17 buffers and take 0.10 ns
+# from the core tree, so a chain that ends level on placement estimates ends
+# 0.14 ns late after routing.
 set tree_align_gap 0.15
 
 # Repair hold on extracted wires only
-# Global-route estimates put the core tree's registers 0.6 ns later than
+# Global-route estimates put the core tree's registers 0.3 ns later than
 # extraction does at the fast corner, and placement estimates misjudge the two
 # trees by less. Scan shift times both trees as one clock, so repair on
 # estimates padded the APB outputs and the paths between the trees with up to
@@ -106,8 +106,9 @@ set tree_align_gap 0.15
 set hold_repair_stages {eco}
 set cts_hold_margin 0.10
 set route_hold_margin 0.05
-# Sign-off's own extraction read the APB outputs' hold in mode shift about
-# 0.04 ns below the flow's, so the ECO keeps 0.08 ns in hand.
+# Keep 0.08 ns in hand at the ECO, because sign-off may count a port budget
+# from another reference register than the flow does, 27 ps apart on a
+# stream input in mode shift.
 set eco_hold_margin 0.08
 set target_utilisation 0.62
 
