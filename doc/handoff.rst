@@ -85,14 +85,12 @@ the SRAM Liberty files in ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/``.
      - 0.88 times nominal
 
 The three SPEF files of a level are copies of one extraction of the routed
-layout with the nominal rules of the OpenROAD flow's IHP SG13G2 platform, and
-with that platform's via resistance, a tenth of the technology LEF's. The
-sign-off extracts with the LEF's values, which puts the top's core clock tree
-about 0.17 ns later than these files do at both corners (see the integration
-notes, section "Insertion delay"), so time the block with your own extraction
-of the GDS where hold between the two clock trees matters. Each
-copy multiplies every capacitance, to ground and coupling alike, and the total
-of every net by the factor of its corner, and keeps the resistances. The
+layout with the nominal rules of the OpenROAD flow's IHP SG13G2 platform and
+the technology LEF's via resistance, as the sign-off extracts it. Release 1.0
+took the platform's via resistance, a tenth of the LEF's, and its files put
+the top's core clock tree about 0.17 ns early. Each copy multiplies every
+capacitance, to ground and coupling alike, and the total of every net by the
+factor of its corner, and keeps the resistances. The
 factors give the maximum RC at the slow corner and the minimum RC at the fast
 one. Setup is signed off at the slow corner and hold at the fast one.
 
@@ -194,9 +192,9 @@ the line below:
 Checks
 ------
 
-The package passed these checks on runs r23 (bp_partition) and r24
-(rata_bp), built from a fresh clone at commit 0d96724, the release of
-version 1.0.
+The package passed these checks on runs r29 (bp_partition) and r30
+(rata_bp), built from a fresh clone at commit b01f665, the release of
+version 1.1.
 
 .. list-table::
    :header-rows: 1

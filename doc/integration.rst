@@ -7,8 +7,9 @@ of its own in a strip along its north edge. You place it as one block and see
 only its own pins. Ports, registers and stream formats are given in the
 interface document.
 
-Layout figures on this page come from the routed layout that run r23 signs off
-for ``bp_partition`` and run r24 for ``rata_bp``, and each table names its run.
+Layout figures on this page come from release 1.1, whose routed layouts run
+r29 signs off for ``bp_partition`` and run r30 for ``rata_bp``, and each table
+names its run.
 
 Outline and pins
 ----------------
@@ -25,18 +26,18 @@ Outline and pins
      - 3,576.48
      - 1,716.12
      - 6.14
-     - r24
+     - r30
    * - ``bp_partition``, for reference
      - 849.12
      - 1,251.18
      - 1.06
-     - r23
+     - r29
 
 Coordinates are in um from the south-west corner of ``rata_bp``, and spans are
 measured between pin centres. Every signal pin is a shape 0.20 um wide and
 0.72 um deep on the outline. The south edge has no pins.
 
-.. list-table:: Pin groups of ``rata_bp`` (r24)
+.. list-table:: Pin groups of ``rata_bp`` (r30)
    :header-rows: 1
    :widths: 40 10 8 24 18
 
@@ -48,18 +49,18 @@ measured between pin centres. Every signal pin is a shape 0.20 um wide and
    * - ``s_axis_proj_*``
      - west
      - 131
-     - Metal3 (104), Metal5 (27)
-     - y 1,270.50 to 1,479.66
+     - Metal3 (105), Metal5 (26)
+     - y 1,264.62 to 1,456.14
    * - ``m_axis_pix_*``
      - east
      - 67
-     - Metal3 (63), Metal5 (4)
-     - y 1,308.72 to 1,493.94
+     - Metal3 (64), Metal5 (3)
+     - y 1,313.34 to 1,470.42
    * - ``apb_*``, ``clk``, ``apb_pclk``, ``rst_n``, ``apb_presetn``,
        ``scan_en``, ``test_mode``
      - north
      - 87
-     - Metal2 (44), Metal4 (43)
+     - Metal2 (48), Metal4 (39)
      - x 5.28 to 390.24
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - north
@@ -104,21 +105,21 @@ the north group as follows.
      - Metal2
      - 249.60
    * - ``apb_presetn``
-     - Metal4
-     - 335.04
-   * - ``rst_n``
      - Metal2
-     - 339.84
+     - 314.40
+   * - ``rst_n``
+     - Metal4
+     - 321.12
    * - ``test_mode``
      - Metal2
-     - 372.48
+     - 341.76
    * - ``scan_en``
      - Metal4
      - 390.24
 
 The block was timed with an ``sg13g2_buf_4`` driving every input and 20 fF on
 every output. The LEF states the gate area and the metal behind each input pin.
-Only 23 of the 192 inputs have an antenna diode inside the block (15 bits of
+Only 51 of the 192 inputs have an antenna diode inside the block (43 bits of
 ``s_axis_proj_tdata`` and all eight ``scan_in`` pins), so your router must
 protect long nets into the others.
 
@@ -142,7 +143,7 @@ wires on Metal2 to Metal4 come within 3.36 um of the north edge. The
 obstruction up to the outline, with your router's normal spacing to it, keeps
 your wires clear of them, so no halo is needed for the block's sake. Leave
 routing room in front of the west and east pin groups instead, because 131 and
-67 pins leave the block within about 210 um and 185 um of edge.
+67 pins leave the block within about 190 um and 160 um of edge.
 
 Power
 -----
@@ -151,7 +152,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across
 the core and alternate, one every 37.80 um, so that each net has a pitch of
 75.60 um.
 
-.. list-table:: Supply straps of ``rata_bp`` (r24)
+.. list-table:: Supply straps of ``rata_bp`` (r30)
    :header-rows: 1
 
    * - Net
@@ -213,28 +214,28 @@ each partition draws the power of its own run.
      - Run
    * - ``bp_partition``
      - 2%
-     - 0.072% (0.87 mV)
-     - 0.124% (1.49 mV)
-     - 1.88%
-     - r23
+     - 0.110% (1.32 mV)
+     - 0.090% (1.08 mV)
+     - 1.89%
+     - r29
    * - ``rata_bp``, own grid
      - 1%
      - 0.151% (1.81 mV)
-     - 0.118% (1.42 mV)
+     - 0.122% (1.46 mV)
      - 0.85%
-     - r24
+     - r30
    * - whole block
      - 3%
-     - 0.223% at most
-     - 0.242% at most
-     - 2.76%
+     - 0.261% at most
+     - 0.212% at most
+     - 2.74%
      -
 
 Note that these figures hold the whole length of every TopMetal2 strap at the
 ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
 3,566.9 um long and 4.00 um wide, about 892 squares, or 12.9 ohm at the
 technology LEF's 0.0145 ohm per square. A current I drawn evenly along it drops
-I x 12.9 ohm / 8 at its middle. The r24 power spread evenly over the 22 ``VDD``
+I x 12.9 ohm / 8 at its middle. The r30 power spread evenly over the 22 ``VDD``
 straps is 9.9 mA each, which gives about 16 mV (1.3% of 1.20 V), more than the
 0.85% left in the top's share. The horizontal straps and rails below TopMetal2
 carry part of that current, but no run has measured the block fed at the strap
@@ -253,23 +254,23 @@ Power on the workload
      - Leakage (mW)
      - Run
    * - ``bp_partition``, each
-     - 49.99
+     - 49.78
      - 29.04
-     - 4.65
+     - 4.46
      - 0.005
-     - r23
+     - r29
    * - ``rata_bp``, own cells and SRAMs
-     - 62.07
+     - 62.00
      - 18.24
-     - 8.81
+     - 8.78
      - 0.009
-     - r24
+     - r30
    * - ``rata_bp``, whole block
-     - 262.02
+     - 261.11
      - 134.40
-     - 27.42
+     - 26.60
      - 0.03
-     - r23, r24
+     - r29, r30
 
 The workload is the testbench's ``workload`` run at the typical corner with
 ``clk`` at 8 ns. It loads the cosine table and then reconstructs band 32 of a
@@ -307,46 +308,41 @@ edge.
      - Run
    * - ``clk``
      - 5,442 registers of the top
-     - 2.178 (2.089 to 2.294)
-     - 0.931 (0.908 to 1.011)
-     - r24
+     - 2.048 (1.952 to 2.118)
+     - 0.925 (0.865 to 0.982)
+     - r30
    * - ``clk``
      - clock pins of ``u_part0`` to ``u_part3``
-     - 0.942 to 0.971
-     - 0.438 to 0.449
-     - r24
+     - 0.951 to 1.068
+     - 0.447 to 0.555
+     - r30
    * - ``clk``
      - 2,482 registers of a partition, from its own clock pin
-     - 1.330 (1.258 to 1.380)
-     - 0.535 (0.500 to 0.555)
-     - r23
+     - 1.226 (1.089 to 1.317)
+     - 0.515 (0.446 to 0.579)
+     - r29
    * - ``clk``
      - 5 SRAM clock pins of the top
-     - 2.170 to 2.241
-     - 0.917 to 0.978
-     - r24
+     - 1.952 to 2.069
+     - 0.865 to 0.943
+     - r30
    * - ``clk``
      - 4 SRAM clock pins of a partition, from its own clock pin
-     - 1.278 to 1.284
-     - 0.500 to 0.505
-     - r23
+     - 1.113 to 1.174
+     - 0.452 to 0.506
+     - r29
    * - ``apb_pclk``
      - 86 registers
-     - 2.174 (2.172 to 2.176)
-     - 0.922 (0.921 to 0.923)
-     - r24
+     - 2.057 (2.055 to 2.059)
+     - 0.884 (0.881 to 0.886)
+     - r30
 
-A partition's registers therefore see about 2.3 ns from the top's ``clk`` pin
-at the slow corner, about 0.1 ns after the top's own registers.
+A partition's registers therefore see 2.18 to 2.29 ns from the top's ``clk``
+pin at the slow corner, 0.13 to 0.25 ns after the top's own registers.
 
-The sign-off extracts the layout again with the technology LEF's via
-resistance (20 ohm a cut from Via1 to Via4), while the flow's extraction, and
-the SPEF and Liberty views of the hand-off, take the tenth of it that the
-layout platform's RC settings give. The long trunk nets of the core tree
-carry many vias, so the sign-off puts that tree later. With the same libraries, its extraction moves the mean arrival at
-the top's ``clk`` registers from 0.99 ns to 1.17 ns at the fast corner (late
-arrival), while the APB tree stays within 0.01 ns. Its mean arrivals are the
-ones that the port budgets of run r24 count from.
+Sign-off extracts the layout again with the same rules and the technology
+LEF's via resistance, which the flow has used in every stage since release
+1.1. Its mean arrivals agree with the flow's within 0.02 ns:
 
 .. list-table:: Mean arrival at the registers, sign-off extraction
    :header-rows: 1
@@ -358,25 +354,30 @@ ones that the port budgets of run r24 count from.
      - Run
    * - ``clk``
      - registers of the top
-     - 2.342
-     - 1.102
-     - r24
+     - 2.045
+     - 0.925
+     - r30
    * - ``apb_pclk``
      - registers of the top
-     - 2.168
-     - 0.930
-     - r24
+     - 2.038
+     - 0.879
+     - r30
    * - ``clk``
      - registers of a partition, from its own clock pin
-     - 1.359
-     - 0.572
-     - r23
+     - 1.218
+     - 0.513
+     - r29
 
 Balance your tree against each clock pin as a sink with the insertion delay of
-the top's registers, 2.18 to 2.34 ns slow and 0.93 to 1.10 ns fast for
-``clk``, and 2.17 ns slow and 0.93 ns fast for ``apb_pclk``. The Liberty views
-state the flow's delays on both clock pins as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+the top's registers, 2.05 ns slow and 0.93 ns fast for ``clk``, and 2.04 to
+2.06 ns slow and 0.88 ns fast for ``apb_pclk``. The Liberty views state these
+delays on both clock pins as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and ``make check-handoff`` holds every
+clock-to-output, setup and hold arc of each view within 0.03 ns of the routed
+layout extracted as sign-off does (13 ps at most on runs r29 and r30).
+Release 1.0's views put the core tree about 0.17 ns early, and its top views
+at the typical and fast corners carried the partition's slow timing on
+``scan_out``. Take the views of release 1.1.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -436,14 +437,16 @@ Scan shift
 
 In scan shift both ``clk`` and ``apb_pclk`` must carry the same 25 MHz tester
 clock, which the block times as one clock with no skew between the two pins.
-On the sign-off's extraction the core tree ends about 0.17 ns after the APB
-tree, and the smallest hold slack of run r24 in shift, 0.033 ns at the fast
-corner, is on a path from an APB register into a core register. A tester clock
-that reaches ``apb_pclk`` earlier than ``clk`` takes this margin one for one. A
-later one takes the margin of the paths from the core tree into the APB tree
-instead, 0.34 ns at the fast corner on the same extraction (measured with the
-timer, not reported by the run). Drive both pins from one point, so that
-``apb_pclk`` arrives no earlier than ``clk`` and at most about 0.3 ns later.
+The APB tree is delayed at its root by a chain of buffers, and on sign-off's
+extraction the two trees end within 0.05 ns of each other (2.038 and 2.045 ns
+slow, 0.879 and 0.925 ns fast). The smallest hold slack of run r30 in
+shift, +0.141 ns at the fast corner, is on an input of the projection stream.
+Timed on sign-off's fast extraction of r30, the paths from the APB tree into
+the core tree keep +0.191 ns of hold and those from the core tree into the
+APB tree +0.181 ns (measured with the flow's timer, which reads hold 20 to
+35 ps lower than sign-off). A tester clock that reaches one pin earlier than
+the other takes one of these margins one for one. Drive both pins from one
+point, so that they differ by no more than about 0.15 ns.
 
 Resets and bring-up
 -------------------
@@ -540,7 +543,7 @@ chains. Top chain k runs from ``scan_in[k]`` through a segment of the top's own
 flip-flops and then through two chains of partition ``u_part`` k/2, its chains
 0 and 1 for even k and 2 and 3 for odd k, to ``scan_out[k]``. There is no
 compression. The lengths below were traced and shifted by the project's scan
-shift check on the r24 netlist.
+shift check on the r30 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -567,37 +570,37 @@ shift check on the r24 netlist.
      - 1,930
      - 691
      - ``u_part1`` 0, 1 (1,239)
-     - 176
+     - 173
      - 1,927
    * - 3
      - 1,929
      - 690
      - ``u_part1`` 2, 3 (1,239)
-     - 152
+     - 142
      - 1,926
    * - 4
      - 1,929
      - 690
      - ``u_part2`` 0, 1 (1,239)
-     - 183
+     - 189
      - 1,926
    * - 5
      - 1,930
      - 691
      - ``u_part2`` 2, 3 (1,239)
-     - 157
+     - 159
      - 1,927
    * - 6
      - 1,929
      - 690
      - ``u_part3`` 0, 1 (1,239)
-     - 171
+     - 175
      - 1,926
    * - 7
      - 1,929
      - 690
      - ``u_part3`` 2, 3 (1,239)
-     - 148
+     - 149
      - 1,926
 
 The partition's chains hold 620, 619, 620 and 619 flip-flops. The falling-edge
@@ -668,8 +671,8 @@ The sign-off passed at both levels, but it leaves these items open.
   check density. Fill over the block and its density check are left to the
   SoC.
 - Design rules inside the macros and across their edges. The top's design rule
-  run (r24) reads each partition and the kit's SRAMs as black boxes, and each
-  partition's run (r23) reads its four SRAMs the same way. The SRAMs were
+  run (r30) reads each partition and the kit's SRAMs as black boxes, and each
+  partition's run (r29) reads its four SRAMs the same way. The SRAMs were
   therefore checked by no run, and neither were the top's shapes against the
   partitions' own shapes near their edges. The delivered GDS contains the
   partitions and the SRAMs in full.
@@ -681,10 +684,10 @@ The sign-off passed at both levels, but it leaves these items open.
   which bounds the exposure.
 - Layout versus schematic inside the macros. The top's run reads the
   partitions and the SRAMs as black boxes and compares them at their edges.
-  Each partition passed its own comparison (r23) with its SRAMs as black boxes,
+  Each partition passed its own comparison (r29) with its SRAMs as black boxes,
   so the inside of the kit's SRAMs was not compared.
 - Timing across the partition boundary. The sign-off times the top with the
   partition's Liberty views. The project's flat timing check, which times the
   paths between the top and the partitions on both netlists and extractions,
-  passed on this layout with at least 1.04 ns of setup and 0.28 ns of hold
-  slack.
+  passed on this layout with at least 1.33 ns of setup and 0.16 ns of hold
+  slack (run r30).

@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 lays out both levels of Rata-BP again with wire parasitics that
+match sign-off's, and hands off timing views that match the routed layout.
+The RTL is unchanged (frozen at commit 6bfd9cc). It is built from commit
+b01f665, where one ``make signoff`` from a fresh clone gave SIGNOFF PASS at
+both levels and passed every project check, and ``make release`` then gave
+SIGNOFF PASS at both levels with the release bars on the same build (runs
+r29 and r30, record "Closure of release 1.1").
+
+What changed
+~~~~~~~~~~~~
+
+- The flow's wire parasitics. Release 1.0's flow took the vias at a tenth of
+  the technology LEF's resistance, from the layout platform's RC settings,
+  while sign-off extracts with the LEF's values. Its extraction, its repairs
+  and the hand-off views therefore put the top's core clock tree about
+  0.17 ns early, and the flow read the top's hold in mode ``shift`` 0.16 ns
+  more kindly than sign-off. Every stage now sets each cut layer to the LEF's
+  resistance and each routing layer's estimate to the extraction rules'
+  resistance and to a capacitance fitted to sign-off's extraction
+  (``flow/wire_rc.tcl``). The platform's layer values had taken part of the
+  vias into the layers, so correcting the vias alone built a deeper core tree
+  and cost 0.30 ns of setup at the top (trial r25). Both corrections
+  together keep the 1.0 margins and close the gap.
+- The top's timing views at the typical and fast corners. Release 1.0 wrote
+  them with the partition's slow view, so the ``scan_out`` arcs, which pass
+  through the partitions, were up to 1.5 ns late at the fast corner, which
+  would hide hold misses in the SoC's scan chain. Each corner's view now reads
+  the partition's view of the same corner.
+- ``make check-handoff`` compares every clock-to-output, setup and hold arc
+  of each level's view at each corner with the routed layout, extracted
+  afresh with the LEF's vias, and fails beyond 30 ps. Release 1.0's package
+  fails it at every level and corner, by 0.11 to 0.22 ns and by 1.0 to
+  1.7 ns on ``scan_out`` at the top.
+- ``make flow-vs-signoff``, run by ``make signoff``, tabulates the flow's
+  slack and insertion delays against sign-off's for both levels.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (r23, r24)
+     - 1.1 (r29, r30)
+   * - setup, sign-off, partition and top (ns)
+     - +0.486, +0.624
+     - +0.654, +0.612
+   * - hold, sign-off, partition and top (ns)
+     - +0.120, +0.033
+     - +0.095, +0.126
+   * - top hold in mode ``shift``, flow and sign-off (ns)
+     - +0.193, +0.033
+     - +0.106, +0.141
+   * - ``clk`` mean insertion at the top, slow, flow and sign-off (ns)
+     - 2.178, 2.342
+     - 2.048, 2.045
+   * - ``apb_pclk`` mean insertion, slow, flow and sign-off (ns)
+     - 2.174, 2.168
+     - 2.057, 2.038
+   * - hold buffers, partition and top (share of cell area)
+     - 0.15%, 1.03%
+     - 0.22%, 0.93%
+   * - placed cells
+     - 87,518
+     - 87,974
+   * - worst view arc against the routed layout (ns)
+     - 0.22, and 1.7 on ``scan_out``
+     - 0.013
+   * - power on the workload, top (mW)
+     - 262.0
+     - 261.1
+   * - static IR drop, partition and top
+     - 0.12%, 0.15%
+     - 0.11%, 0.15%
+
+The outline, floorplan, channels, utilisation and pin sides are those of
+1.0. The top's pins on the west, east and north edges have moved along
+their edges, because pin placement follows the placed netlist, and 51 of its
+192 inputs now have an antenna diode inside (integration notes, section
+"Outline and pins").
+
+To rebuild release 1.0, check out its commit 0d96724 (tag ``v1.0``) and run
+``make signoff`` with an empty ``build/``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``LANES`` = 4 is not supported at the top. Only ``LANES`` = 8 is built and
+  signed off.
+- The flow's own timer reads slack 10 to 160 ps below sign-off's, because it
+  loads each net with the larger of a pin's rise and fall capacitance, and
+  because the two timers may pick different reference registers for a port
+  budget. Its extraction gives 3.5% more total wire capacitance than
+  sign-off's. The views check extracts with the flow's extractor, so it does
+  not see that difference.
+- The outline is 2.08:1, which the project's target check accepts as 2:1
+  within 5%. A closer ratio needs a side strip too narrow for the partition's
+  north pins.
+- Shift can write the SRAMs at random, because their enables are not gated by
+  ``test_mode``. Load the cosine table again after every scan test.
+- No test patterns and no memory test are provided. The SRAMs' BIST pins are
+  tied inactive.
+- Not checked by any run: electromigration, dynamic IR drop, crosstalk, metal
+  density and fill, the design rules inside the kit's SRAMs, and the static
+  drop of the top's straps fed only from their ends.
+- The surviving mutants of the testbench are answered by argument, not proof,
+  and sign-off's comparison of the final netlist with the RTL rests 109
+  resampler points on 20,000 random cycles.
+
 Version 1.0
 -----------
 

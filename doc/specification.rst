@@ -416,16 +416,18 @@ Clocks in the layout
 Each level builds its own tree with clusters of at most eight sinks, because
 the library's fanout limit of 8 applies to clock nets too. In the partition the
 16 lane clock gates and the inverted SRAM clocks hang on the tree, and the
-registers see 1.33 ns of insertion delay with 0.12 ns of skew at the slow
-corner. The top's tree ends level with the partitions' registers, so its own
-registers see 2.18 ns with 0.21 ns of skew. The APB tree is lengthened to end
-with the core tree, because in mode ``shift`` both clock ports carry one
-tester clock. Its chain of delay buffers is stopped 0.15 ns short of the core
-tree on placement estimates, because routing adds more delay to the chain than
-to the core tree, and both trees end within 0.01 ns of each other after
-routing (2.17 and 2.18 ns).
+registers see 1.23 ns of insertion delay with 0.23 ns of skew at the slow
+corner. The top's registers see 2.05 ns with 0.17 ns of skew, and the
+partitions' registers end 0.13 to 0.25 ns after them. The APB tree is
+lengthened to end with the core tree, because in mode ``shift`` both clock
+ports carry one tester clock. Its chain of delay buffers is stopped 0.15 ns
+short of the core tree on placement estimates, because routing adds delay to
+the chain and takes some from the core tree, and both trees end within
+0.01 ns of each other after routing (2.06 and 2.05 ns, run r30). Every stage
+estimates and extracts wires with the technology LEF's via resistance, as
+sign-off does.
 
 Hold is repaired at the top only on extracted wires, in the ECO stage, with
 0.08 ns in hand. The estimates of placement and global routing put the core
-tree's registers up to 0.6 ns later than extraction does, and in mode ``shift``
+tree's registers up to 0.3 ns later than extraction does, and in mode ``shift``
 repair on them padded every path between the two trees.

@@ -344,3 +344,80 @@ on the working tree just before that commit.
      - 0
      - 601,557
      - `via resistance <via_resistance.rst>`_
+   * - r26
+     - partition
+     - d6724b7 (tree)
+     - GDS
+     - +0.495
+     - 0
+     - +0.077
+     - 4,346 / 0
+     - 0
+     - 271,071
+     - `wire parasitics <wire_rc.rst>`_
+   * - r26
+     - top
+     - d6724b7 (tree)
+     - GDS
+     - +0.601
+     - 0
+     - +0.104
+     - 239 / 0
+     - 0
+     - 604,193
+     - `wire parasitics <wire_rc.rst>`_
+   * - r27
+     - partition
+     - d6724b7 without the routing layers' lines
+     - GDS
+     - +0.308
+     - 0
+     - +0.083
+     - 3,473 / 0
+     - 0
+     - 271,258
+     - `wire parasitics <wire_rc.rst>`_
+   * - r27
+     - top
+     - d6724b7 without the routing layers' lines
+     - GDS
+     - +0.238
+     - 0
+     - +0.105
+     - 144 / 0
+     - 0
+     - 601,557
+     - `wire parasitics <wire_rc.rst>`_
+   * - r28
+     - both
+     - 46242d6 with a clock wire estimate
+     - GDS
+     - as r26
+     - 0
+     - as r26
+     - as r26
+     - 0
+     - as r26
+     - `wire parasitics <wire_rc.rst>`_
+   * - r29
+     - partition
+     - b01f665
+     - GDS
+     - +0.495
+     - 0
+     - +0.077
+     - 4,346 / 0
+     - 0
+     - 271,071
+     - `closure of release 1.1 <closure_1_1.rst>`_
+   * - r30
+     - top
+     - b01f665
+     - GDS
+     - +0.601
+     - 0
+     - +0.104
+     - 239 / 0
+     - 0
+     - 604,193
+     - `closure of release 1.1 <closure_1_1.rst>`_

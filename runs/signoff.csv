@@ -1,28 +1,28 @@
 name,figure,value
 bp_partition,bench_updates_per_cycle,28.77
-bp_partition,cell_area_um2,270926
+bp_partition,cell_area_um2,271071
 bp_partition,core_area_um2,1.04404e+06
 bp_partition,die_area_um2,1.0624e+06
 bp_partition,excepted_endpoints,0
 bp_partition,exceptions,4
-bp_partition,hold_slack_ns,0.119563
+bp_partition,hold_slack_ns,0.09509
 bp_partition,period_ns,8
-bp_partition,power_mw,49.9882
-bp_partition,setup_slack_ns,0.486216
+bp_partition,power_mw,49.7787
+bp_partition,setup_slack_ns,0.654458
 bp_partition,synth_cells,11333
 bp_partition,timed_endpoints,10810
-bp_partition,wire_length_um,778118
+bp_partition,wire_length_um,776212
 rata_bp,bench_updates_per_cycle,28.77
-rata_bp,cell_area_um2,599516
+rata_bp,cell_area_um2,604193
 rata_bp,core_area_um2,1.63142e+06
 rata_bp,die_area_um2,6.13767e+06
 rata_bp,excepted_endpoints,346
 rata_bp,exceptions,12
-rata_bp,hold_slack_ns,0.033463
+rata_bp,hold_slack_ns,0.12646
 rata_bp,max_delays_ns,8
 rata_bp,period_ns,8
-rata_bp,power_mw,262.023
-rata_bp,setup_slack_ns,0.624135
-rata_bp,synth_cells,24120
+rata_bp,power_mw,261.115
+rata_bp,setup_slack_ns,0.612445
+rata_bp,synth_cells,24181
 rata_bp,timed_endpoints,25635
-rata_bp,wire_length_um,2.74057e+06
+rata_bp,wire_length_um,2.78751e+06

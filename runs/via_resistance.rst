@@ -106,5 +106,10 @@ core tree's mean insertion delay is 2.357 ns at the slow corner, under its
 release 1.0, whose layout was already signed off, and run r25 has had no
 whole sign-off run.
 
-The signed-off layout keeps the platform's values, and its sign-off margins
+The layout of release 1.0 keeps the platform's values, and its sign-off margins
 are given in the closure record (``closure.rst``).
+
+Commit d6724b7 took over the change of ``via_resistance_stages.patch`` as
+plain ``set_layer_rc`` lines in ``flow/wire_rc.tcl``, which every stage reads,
+and corrected the routing layers' estimates with it (``wire_rc.rst``). Both
+patches stay here as the record of runs r22 and r25.
