@@ -71,6 +71,23 @@ the hold of the resets, which the timing model does not write. Before the packag
 the platform's via resistance, worst 0.1206 ns at ``m_axis_pix_tdata[10]``
 and 823 arcs beyond 0.03 ns.
 
+The same check was run by hand on release 1.0's package and layouts
+(runs r23 and r24), and failed at every level and corner:
+
+.. code-block:: text
+
+   views bp_partition slow: 1018 arcs, worst 0.1775 ns at ld_data[66] setup rise, 755 beyond 0.03 ns
+   views bp_partition typ: 1018 arcs, worst 0.1401 ns at ld_data[66] setup rise, 737 beyond 0.03 ns
+   views bp_partition fast: 1018 arcs, worst 0.1135 ns at ld_data[66] setup rise, 708 beyond 0.03 ns
+   views rata_bp slow: 1138 arcs, worst 0.2208 ns at s_axis_proj_tready output max rise, 825 beyond 0.03 ns
+   views rata_bp typ: 1138 arcs, worst 1.0247 ns at scan_out[4] output max rise, 825 beyond 0.03 ns
+   views rata_bp fast: 1138 arcs, worst 1.6613 ns at scan_out[4] output max rise, 825 beyond 0.03 ns
+
+On the first package of run r26 it also failed, at the top's typical and
+fast views alone (1.0934 and 1.6950 ns at ``scan_out[2]``, 32 arcs each),
+which had been written with the partition's slow view. Commit d24d0d9
+corrected that, and the views above come from the corrected flow.
+
 Flat timing across the partitions (``build/rata_bp/reports/flat_timing.txt``)
 gives the worst chain hop between partitions +2.760 ns of setup
 (``u_part2`` to ``u_part3`` at the slow corner) and +0.385 ns of hold
