@@ -11,7 +11,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Simulation
 SIM_RUN = $(SIM) sim
 
-# Synthesis of level $(1)
+# Synthesis into build folder $(1), whose level names the top
 # The estimate notes of the run are copied next to the reports, because the
 # worst slack that they give includes the wire and clock tree estimate.
 define synthesize
@@ -21,14 +21,14 @@ define synthesize
 	LIB_FILES="$(SYNTH_LIBS_$(1))" LEF_FILES="$(SYNTH_LEFS_$(1))" \
 	RTL_FILES="$(RTL_$(1))" RTL_DEFINES="$(DEFINES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	RESET_PORTS="$(RESETS_$(1))" SDC_FILE="$(SDC_$(1))" SDC_DIR="$(SDC_DIR)" \
-	$(SYNTH) --run-record $(BUILD)/$(1)/reports/synth.run.json tools/synth.tcl $(1) \
+	$(SYNTH) --run-record $(BUILD)/$(1)/reports/synth.run.json tools/synth.tcl $(call level,$(1)) \
 	    2>&1 | tee $(BUILD)/$(1)/reports/synth.log
 	grep -h -e 'FLOW-040' -e 'FLOW-042' -e 'FLOW-046' -e 'PROOF-001' \
 	    $(BUILD)/$(1)/reports/synth.log > $(BUILD)/$(1)/reports/synth_timing.txt
 	cat $(BUILD)/$(1)/reports/synth_results.txt >> $(BUILD)/$(1)/reports/synth_timing.txt
 endef
 
-# Equivalence of netlist $(2) of level $(1) with its RTL
+# Equivalence of netlist $(2) of build folder $(1) with its RTL
 # The checker refuses symbolic links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below. The scan
 # outputs are taken off the reference by synthesis and off a copy of the
@@ -52,35 +52,35 @@ EQUIV_EXTRA_rata_bp = "control_rule: off" "reset: {rst_n: 0, apb_presetn: 0}" "r
 define check-equivalence
 	rm -rf $(EQUIV_ROOT)/$(1)/equiv
 	mkdir -p $(EQUIV_ROOT)/$(1)/equiv/in
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
+	$(SYNTH) ref --top $(call level,$(1)) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -D,$(DEFINES_$(1))) \
 	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/equiv/in/ref.found \
 	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
 	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/equiv/in/net.v \
-	    --top $(1) --remove-output scan_out $(if $(EQUIV_TIE_$(1)),--tie-partition-scan-inputs)
-	$(if $(EQUIV_TIE_$(1)),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
+	    --top $(call level,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level,$(1))),--tie-partition-scan-inputs)
+	$(if $(EQUIV_TIE_$(call level,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
 	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(1)'" \
-	    "verilog_design2_top: '$(1)'" \
+	    "verilog_design1_top: '$(call level,$(1))'" \
+	    "verilog_design2_top: '$(call level,$(1))'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS_$(1))),'$(lib)'))]" \
 	    "mode: replace" \
 	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(1)/equiv/in/ref.found && echo dont_care || echo free)" \
 	    "coarse_cells: true" \
-	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(1)))]" \
-	    "constants: {$(EQUIV_CONSTANTS_$(1))}" \
+	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(call level,$(1))))]" \
+	    "constants: {$(EQUIV_CONSTANTS_$(call level,$(1)))}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
 	    "report_json: report.json" \
 	    "log_file: equiv.log" \
-	    $(EQUIV_EXTRA_$(1)) \
+	    $(EQUIV_EXTRA_$(call level,$(1))) \
 	    > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
 	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
 endef
 
 # Simulation of a file list, for the project's own checks
-SIM_BENCH = $(SIM_RUN) -f {files} --top {top}
+SIM_BENCH = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -f {files} --top {top}
