@@ -20,7 +20,10 @@ set_layer_rc -via TopVia2 -resistance 2.2e-3
 # values were up to six times higher, because they had taken the vias' share
 # into the layers. Capacitance is fitted to sign-off's extraction of the
 # routed 1.0 layouts of both levels. The platform's Metal5 value was half of
-# it, and the top runs its long buses on Metal5.
+# it, and the top runs its long buses on Metal5. Metal1 keeps the platform's
+# placeholder capacitance (1e-10), because no estimate routes a signal on it
+# (both levels route from Metal2) and the extraction takes its own value from
+# the rules file.
 set_layer_rc -layer Metal1 -resistance 0.688e-3 -capacitance 1e-10
 set_layer_rc -layer Metal2 -resistance 0.440e-3 -capacitance 0.123e-3
 set_layer_rc -layer Metal3 -resistance 0.440e-3 -capacitance 0.211e-3

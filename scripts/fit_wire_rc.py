@@ -129,6 +129,19 @@ def main():
             resistance.append(extracted[name][1])
             used += 1
         print(f"fit_wire_rc: {used} nets on Metal2 to Metal5 of {len(routed)} routed")
+
+        # Show the wiring that the fit leaves out
+        totals = {}
+        for shapes in routed.values():
+            for layer, value in shapes.items():
+                if not layer.lower().startswith(("via", "topvia")):
+                    totals[layer] = totals.get(layer, 0.0) + value
+        wire = sum(totals.values())
+        metal1_nets = sum(1 for shapes in routed.values() if shapes.get("Metal1", 0.0) > 0)
+        for layer in sorted(totals):
+            print(f"fit_wire_rc: {layer:9} {totals[layer]:12.0f} um, {100 * totals[layer] / wire:5.2f}% of the signal wire")
+        print(f"fit_wire_rc: {metal1_nets} nets have Metal1 wire, "
+              f"{totals.get('Metal1', 0.0) / max(metal1_nets, 1):.2f} um each on average")
     if not lengths:
         print("fit_wire_rc: FAIL: no net to fit")
         return 1
