@@ -98,6 +98,40 @@ $(KIT_DIR)/kit.md5: scripts/setup_kit.py $(KIT_SOURCES) FORCE
 $(KIT_VIEWS) &: $(KIT_DIR)/kit.md5
 	python3 scripts/setup_kit.py --kit $(KIT) --out $(KIT_DIR)
 
+# Release 1.2: SRAMs idle in test mode
+# The change is a patch on the RTL and testbench of release 1.1, which stay as
+# they are and still rebuild the 1.1 layouts. make applies the patch to a copy
+# under the build folder, which the configurations of the change read.
+ECO = sram_idle
+ECO_SRC = $(BUILD)/$(ECO)
+ECO_PATCH = eco/$(ECO).patch
+ECO_COPIED = $(sort $(wildcard rtl/*.sv)) tb/rata_bp_tb.sv
+.PHONY: eco-rtl
+eco-rtl: $(ECO_SRC)/patched
+
+$(ECO_SRC)/source.md5: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_COPIED))
+
+$(ECO_SRC)/patched: $(ECO_SRC)/source.md5
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(sort $(wildcard rtl/*.sv)) $(ECO_SRC)/rtl/
+	cp tb/rata_bp_tb.sv $(ECO_SRC)/tb/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	touch $@
+
+# Sources and views of the changed levels
+# Synthesis of the patched RTL gives the netlist that sign-off's equivalence
+# check compares the changed layout with.
+CHECKED ?= _$(ECO)
+ECO_LEVELS = $(addsuffix _$(ECO),$(LEVELS))
+$(addprefix $(ECO_SRC)/,$(ECO_COPIED)): $(ECO_SRC)/patched ;
+$(foreach level,$(LEVELS),$(eval RTL_$(level)_$(ECO) = $(addprefix $(ECO_SRC)/,$(RTL_$(level)))))
+$(foreach level,$(LEVELS),$(foreach name,DEFINES RESETS BLACKBOXES MACROS SDC SYNTH_LEFS,\
+    $(eval $(name)_$(level)_$(ECO) = $($(name)_$(level)))))
+SYNTH_LIBS_bp_partition_$(ECO) = $(SYNTH_LIBS_bp_partition)
+SYNTH_LIBS_rata_bp_$(ECO) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_$(ECO)/views/bp_partition_slow.lib
+
 # Synthesis
 synth-part: $(BUILD)/bp_partition/synth.v
 synth-top: $(BUILD)/rata_bp/synth.v
@@ -110,8 +144,9 @@ $(BUILD)/%/synth.md5: $$(call SYNTH_INPUTS,$$*) FORCE
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 	$(call synthesize,$*)
-	python3 scripts/check_cells.py $@ --top $* --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$*)) \
-	    $(addprefix --macro-lib ,$(SRAM_LIBS_slow) $(if $(filter rata_bp,$*),$(PARTITION_LIB))) --report $(BUILD)/$*/reports/synth_cells.txt
+	python3 scripts/check_cells.py $@ --top $(call level,$*) --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$*)) \
+	    $(addprefix --macro-lib ,$(SRAM_LIBS_slow) $(filter %/bp_partition_slow.lib,$(SYNTH_LIBS_$*))) \
+	    --report $(BUILD)/$*/reports/synth_cells.txt
 	tail -n 8 $(BUILD)/$*/reports/synth_cells.txt
 
 # Placed netlists, for the checks
@@ -120,16 +155,21 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 	$(PNR_RUN) $(BUILD)/$*/write_place_netlist.tcl
 
 # Approved cells
-# The bad netlist must be rejected before any real netlist can pass.
+# The bad netlist must be rejected before any real netlist can pass. Every
+# netlist of release 1.2 is checked too: the patched RTL's synthesis and the
+# changed layouts.
 CHECK_STAGES ?= synth 4_place
-check-cells: $(KIT_VIEWS) $(foreach level,$(LEVELS),$(foreach stage,$(CHECK_STAGES),$(BUILD)/$(level)/$(stage).v))
+ECO_CHECK_STAGES ?= synth final
+CHECK_NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$(CHECK_STAGES),$(BUILD)/$(level)/$(stage).v) \
+    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/$(level)_$(ECO)/$(stage).v))
+check-cells: $(KIT_VIEWS) $(CHECK_NETLISTS)
 	@echo "check-cells: tests/cases/cells_bad.v must fail"
 	@if python3 scripts/check_cells.py tests/cases/cells_bad.v --lib $(SLOW_LIB) $(addprefix --macro ,$(SRAMS)); then \
 	    echo "check-cells: FAIL, the bad netlist passed"; exit 1; fi
 	@echo "check-cells: the bad netlist was rejected as it must be"
-	@$(foreach level,$(LEVELS),$(foreach stage,$(CHECK_STAGES),\
-	    python3 scripts/check_cells.py $(BUILD)/$(level)/$(stage).v --top $(level) --lib $(SLOW_LIB) \
-	        $(addprefix --macro ,$(MACROS_$(level)));))
+	@$(foreach netlist,$(CHECK_NETLISTS),\
+	    python3 scripts/check_cells.py $(netlist) --top $(call level,$(notdir $(patsubst %/,%,$(dir $(netlist))))) \
+	        --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$(notdir $(patsubst %/,%,$(dir $(netlist))))));)
 	@echo "check-cells: PASS"
 
 # Equivalence of the last netlist of each level with its RTL
@@ -139,14 +179,18 @@ EQUIV_ROOT = $(realpath $(BUILD))
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQUIV_STAGE).v $(BUILD)/%/synth.v
 	$(call check-equivalence,$*,$(BUILD)/$*/$(EQUIV_STAGE).v)
 
+# The changed layouts are compared with the patched RTL.
+.PHONY: $(addprefix equiv-,$(ECO_LEVELS))
+$(addprefix equiv-,$(ECO_LEVELS)): equiv-%: $(BUILD)/%/final.v $(BUILD)/%/synth.v
+	$(call check-equivalence,$*,$(BUILD)/$*/final.v)
+
 # Testbench on the RTL
 bench:
 	signoff run signoff/rata_bp.toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # Sign-off configurations
 validate:
-	signoff validate signoff/bp_partition.toml
-	signoff validate signoff/rata_bp.toml
+	$(foreach config,$(LEVELS) $(ECO_LEVELS),signoff validate signoff/$(config).toml &&) true
 
 
 # Project checks beside sign-off
@@ -154,58 +198,78 @@ validate:
 # the design counts.
 CHECKS_DIR = $(BUILD)/checks
 SIGNOFF_DIR ?= $(BUILD)/signoff
-PART_VIEW_LEF = $(BUILD)/bp_partition/views/bp_partition.lef
+PART_DIR = $(BUILD)/bp_partition$(CHECKED)
+TOP_DIR = $(BUILD)/rata_bp$(CHECKED)
+PART_VIEW_LEF = $(PART_DIR)/views/bp_partition.lef
 SCAN_RUN = python3 scripts/scan_shift_sim.py --simulator '$(SIM_BENCH)'
 FOUR_STATE_RUN = python3 scripts/four_state_check.py --simulator '$(SIM_BENCH)'
 expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; else echo "$(2): the bad input was rejected"; fi
 
-.PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model ci
+.PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model check-start \
+    check-retention
 
-checks: check-model check-cells check-scan check-four-state check-flat-timing check-hold check-targets check-handoff
+checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
+    check-handoff check-retention
+
+# SRAM retention through scan test
+# Release 1.1 lets scan shift and capture write every SRAM, so its netlists
+# are the bad input. Release 1.2 must keep every word.
+RETENTION_RUN = python3 scripts/retention_sim.py --simulator '$(SIM_BENCH)' --top rata_bp --chains 8 --macros 21
+check-retention: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v \
+    $(BUILD)/bp_partition_$(ECO)/final.v $(BUILD)/rata_bp_$(ECO)/final.v
+	@$(call expect_fail,$(RETENTION_RUN) $(BUILD)/rata_bp/final.v $(BUILD)/bp_partition/final.v \
+	    --work $(CHECKS_DIR)/retention_1_1,check-retention)
+	$(RETENTION_RUN) $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/bp_partition_$(ECO)/final.v --work $(CHECKS_DIR)/retention
+
+# Start layouts of release 1.2
+# The 1.1 flow must still rebuild the layouts that were signed off as 1.1.
+check-start: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+	@$(call expect_fail,sed 's#build/#$(BUILD)/#' tests/checks/start_bad.md5 | md5sum --check --quiet -,check-start)
+	sed 's#build/#$(BUILD)/#' runs/start_1_1.md5 | md5sum --check -
 
 check-model:
 	python3 model/rata_model.py --self-test
 	python3 model/make_cases.py --check
 
-check-scan: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v
+check-scan: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	@$(call expect_fail,$(SCAN_RUN) tests/checks/scan_bad.v --top scan_bad --chains 4 --tie rst_n=1 --work $(CHECKS_DIR)/scan_bad,check-scan)
-	$(SCAN_RUN) $(BUILD)/bp_partition/final.v --top bp_partition --chains 4 --design designs/bp_partition.json --work $(CHECKS_DIR)/scan_part
-	$(SCAN_RUN) $(BUILD)/rata_bp/final.v $(BUILD)/bp_partition/final.v --top rata_bp --chains 8 --design designs/rata_bp.json --work $(CHECKS_DIR)/scan_top
+	$(SCAN_RUN) $(PART_DIR)/final.v --top bp_partition --chains 4 --design designs/bp_partition$(CHECKED).json --work $(CHECKS_DIR)/scan_part
+	$(SCAN_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --top rata_bp --chains 8 --design designs/rata_bp$(CHECKED).json --work $(CHECKS_DIR)/scan_top
 
-check-four-state: $(BUILD)/bp_partition/synth.v $(BUILD)/rata_bp/synth.v
+check-four-state: $(PART_DIR)/synth.v $(TOP_DIR)/synth.v
 	@$(call expect_fail,$(FOUR_STATE_RUN) --rtl tests/checks/four_state_bad.sv --work $(CHECKS_DIR)/four_state_bad,check-four-state)
-	$(FOUR_STATE_RUN) --design designs/rata_bp.json --work $(CHECKS_DIR)/four_state_rtl
-	$(FOUR_STATE_RUN) --design designs/rata_bp.json --netlist $(BUILD)/rata_bp/synth.v --netlist $(BUILD)/bp_partition/synth.v --work $(CHECKS_DIR)/four_state_synth
+	$(FOUR_STATE_RUN) --design designs/rata_bp$(CHECKED).json --work $(CHECKS_DIR)/four_state_rtl
+	$(FOUR_STATE_RUN) --design designs/rata_bp$(CHECKED).json --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v --work $(CHECKS_DIR)/four_state_synth
 
 FLAT_ENV = KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SDC_FUNC=constraints/rata_bp.func.sdc SDC_SHIFT=constraints/rata_bp.shift.sdc
 # The figures step of each level writes the extraction that flat timing reads.
-check-flat-timing: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v \
-    $(BUILD)/bp_partition/reports/8_final_figures.txt $(BUILD)/rata_bp/reports/8_final_figures.txt
+check-flat-timing: $(PART_DIR)/final.v $(TOP_DIR)/final.v \
+    $(PART_DIR)/reports/8_final_figures.txt $(TOP_DIR)/reports/8_final_figures.txt
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_fail,$(FLAT_ENV) SDC_FUNC=tests/checks/flat_timing_bad.func.sdc SDC_SHIFT=tests/checks/flat_timing_bad.shift.sdc \
 	    TOP_NETLIST=tests/checks/flat_timing_top_bad.v PART_NETLIST=tests/checks/flat_timing_part_bad.v \
 	    TOP_SPEF=tests/checks/flat_timing_top_bad.spef PART_SPEF=tests/checks/flat_timing_part_bad.spef \
 	    REPORT=$(CHECKS_DIR)/flat_timing_bad.txt $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad.log 2>&1,check-flat-timing)
-	$(FLAT_ENV) TOP_NETLIST=$(BUILD)/rata_bp/final.v PART_NETLIST=$(BUILD)/bp_partition/final.v \
-	    TOP_SPEF=$(BUILD)/rata_bp/8_final.spef PART_SPEF=$(BUILD)/bp_partition/8_final.spef \
-	    REPORT=$(BUILD)/rata_bp/reports/flat_timing.txt $(PNR_RUN) scripts/flat_timing.tcl
+	$(FLAT_ENV) TOP_NETLIST=$(TOP_DIR)/final.v PART_NETLIST=$(PART_DIR)/final.v \
+	    TOP_SPEF=$(TOP_DIR)/8_final.spef PART_SPEF=$(PART_DIR)/8_final.spef \
+	    REPORT=$(TOP_DIR)/reports/flat_timing.txt $(PNR_RUN) scripts/flat_timing.tcl
 
 HOLD_LEFS = $(addprefix --lef ,$(KIT_LEF) $(SRAM_LEFS) $(PART_VIEW_LEF))
-check-hold: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+check-hold: $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def
 	@$(call expect_fail,python3 scripts/hold_buffers.py tests/checks/hold_bad.def --lef $(KIT_LEF),check-hold)
-	python3 scripts/hold_buffers.py $(BUILD)/bp_partition/8_final.def $(HOLD_LEFS)
-	python3 scripts/hold_buffers.py $(BUILD)/rata_bp/8_final.def $(HOLD_LEFS)
+	python3 scripts/hold_buffers.py $(PART_DIR)/8_final.def $(HOLD_LEFS)
+	python3 scripts/hold_buffers.py $(TOP_DIR)/8_final.def $(HOLD_LEFS)
 
 TARGET_LEFS = $(addprefix --lef ,$(KIT_LEF) $(SRAM_LEFS) $(PART_VIEW_LEF))
-check-targets: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def \
-    $(BUILD)/bp_partition/reports/8_final_figures.txt $(BUILD)/rata_bp/reports/8_final_figures.txt
+check-targets: $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def \
+    $(PART_DIR)/reports/8_final_figures.txt $(TOP_DIR)/reports/8_final_figures.txt
 	@$(call expect_fail,python3 scripts/check_targets.py --top-def tests/checks/targets_top_bad.def --part-def tests/checks/targets_part_bad.def \
 	    --lef $(KIT_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef tests/checks/targets_partition.lef \
 	    --top-report tests/checks/targets_top_bad.json --part-report tests/checks/targets_part_bad.json \
 	    --top-clocks tests/checks/targets_clocks_bad.txt --part-clocks tests/checks/targets_clocks_bad.txt,check-targets)
-	python3 scripts/check_targets.py --top-def $(BUILD)/rata_bp/8_final.def --part-def $(BUILD)/bp_partition/8_final.def $(TARGET_LEFS) \
-	    --top-report $(SIGNOFF_DIR)/rata_bp/report.json --part-report $(SIGNOFF_DIR)/bp_partition/report.json \
-	    --top-clocks $(BUILD)/rata_bp/reports/8_final_figures.txt --part-clocks $(BUILD)/bp_partition/reports/8_final_figures.txt
+	python3 scripts/check_targets.py --top-def $(TOP_DIR)/8_final.def --part-def $(PART_DIR)/8_final.def $(TARGET_LEFS) \
+	    --top-report $(SIGNOFF_DIR)/rata_bp$(CHECKED)/report.json --part-report $(SIGNOFF_DIR)/bp_partition$(CHECKED)/report.json \
+	    --top-clocks $(TOP_DIR)/reports/8_final_figures.txt --part-clocks $(PART_DIR)/reports/8_final_figures.txt
 
 # Continuous integration and sign-off
 # A failing check of the project's own passes the run only while signoff/pending
@@ -222,31 +286,41 @@ ci:
 	@echo "ci: testbench, coverage and mutants on the RTL"
 	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bp_partition_function
 	signoff run signoff/rata_bp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rata_bp_function
+	@echo "ci: testbench on the patched RTL of release 1.2"
+	$(MAKE) eco-rtl
+	signoff run signoff/bp_partition_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(ECO)_function
+	signoff run signoff/rata_bp_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(ECO)_function
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
 	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
+	$(MAKE) check-start
+	@echo "ci: release 1.2 on the routed layouts"
+	$(MAKE) eco-part eco-top
 	@echo "ci: constraints and layout checks"
 	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
-	signoff run signoff/bp_partition.toml --only placement,macros,grid,routing --out $(CI_DIR)/bp_partition_layout
-	signoff run signoff/rata_bp.toml --only placement,macros,grid,routing --out $(CI_DIR)/rata_bp_layout
+	signoff run signoff/bp_partition_$(ECO).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
+	signoff run signoff/rata_bp_$(ECO).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
 	@echo "ci: approved cells and equivalence of the final netlists"
 	$(MAKE) check-cells CHECK_STAGES="synth final"
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
+	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS))
 	@echo "ci: the project's own checks"
-	$(MAKE) check-scan check-four-state check-flat-timing check-handoff
+	$(MAKE) check-scan check-four-state check-flat-timing check-handoff check-retention
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the run. The top
-# reads the partition's report, so the partition always runs first.
+# reads the partition's report, so the partition always runs first. The
+# configurations of release 1.2 are judged; give SIGNED="bp_partition rata_bp"
+# CHECKED= to judge the 1.1 layouts instead.
 SIGNOFF_FLAGS ?=
+SIGNED ?= $(ECO_LEVELS)
 
-signoff: finish-part finish-top
+signoff: finish-part finish-top eco-part eco-top
 	status=0; \
-	signoff run signoff/bp_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/bp_partition || status=1; \
-	signoff run signoff/rata_bp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rata_bp || status=1; \
+	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flow-vs-signoff || status=1; \
 	exit $$status
@@ -256,7 +330,7 @@ signoff: finish-part finish-top
 # each gap into the extraction's share and the timer's.
 .PHONY: flow-vs-signoff
 RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
-flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level).rst)
+flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level)$(CHECKED).rst)
 
 $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SIGNOFF_DIR)/%/report.json \
         scripts/clock_report.tcl scripts/flow_vs_signoff.py
@@ -267,26 +341,25 @@ $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SI
 	    --flow-signoff-wires $(BUILD)/$*/reports/8_final_signoff_wires.txt --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
 
 # Release bars at both levels, on the build that make signoff judged
-release: finish-part finish-top
-	signoff run signoff/bp_partition.toml --release --out $(SIGNOFF_DIR)/bp_partition
-	signoff run signoff/rata_bp.toml --release --out $(SIGNOFF_DIR)/rata_bp
+release: finish-part finish-top eco-part eco-top
+	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) &&) true
 
 # Pictures for the documents
 # The README's pictures are made here from the routed layouts and committed.
 .PHONY: pictures
-pictures: $(BUILD)/bp_partition/reports/8_final.png $(BUILD)/rata_bp/reports/8_final.png
+pictures: $(PART_DIR)/reports/8_final.png $(TOP_DIR)/reports/8_final.png
 	mkdir -p doc/images
-	convert $(BUILD)/rata_bp/reports/8_final.png -resize 800x -colors 32 doc/images/rata_bp.png
-	convert $(BUILD)/bp_partition/reports/8_final.png -resize 300x -colors 32 doc/images/bp_partition.png
+	convert $(TOP_DIR)/reports/8_final.png -resize 800x -colors 32 doc/images/rata_bp.png
+	convert $(PART_DIR)/reports/8_final.png -resize 300x -colors 32 doc/images/bp_partition.png
 
 # Worst paths of each routed level
 # One session a corner: setup paths at the slow corner, hold paths at the fast.
 .PHONY: report-paths
-PATH_REPORTS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/$(level)/reports/worst_paths_$(corner).txt))
+PATH_REPORTS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/$(level)$(CHECKED)/reports/worst_paths_$(corner).txt))
 report-paths: $(PATH_REPORTS)
 
 $(BUILD)/%/reports/worst_paths_slow.txt $(BUILD)/%/reports/worst_paths_fast.txt &: scripts/worst_paths.tcl \
-    $(BUILD)/%/reports/8_final_figures.txt $(PART_VIEW_FILES)
+    $(BUILD)/%/reports/8_final_figures.txt $$(call part_finish,$$*)
 	$(call finish_stage,$*,worst_paths_slow,scripts/worst_paths.tcl,CORNER=slow REPORT=$(BUILD)/$*/reports/worst_paths_slow.txt)
 	$(call finish_stage,$*,worst_paths_fast,scripts/worst_paths.tcl,CORNER=fast REPORT=$(BUILD)/$*/reports/worst_paths_fast.txt)
 
@@ -297,33 +370,22 @@ $(BUILD)/%/reports/worst_paths_slow.txt $(BUILD)/%/reports/worst_paths_fast.txt 
 # Hand-off views of both levels
 # The top's timing views come from the same script as the partition's, one
 # session for each corner.
-TOP_VIEW_DIR = $(BUILD)/rata_bp/views
-TOP_VIEW_FILES = $(TOP_VIEW_DIR)/rata_bp.lef $(foreach corner,slow typ fast,$(TOP_VIEW_DIR)/rata_bp_$(corner).lib)
-TOP_VIEW_INPUTS = flow/abstract.tcl $(call FINISH_COMMON,rata_bp) $(BUILD)/rata_bp/8_final.odb
 HANDOFF_DIR = $(BUILD)/handoff
 
 .PHONY: views-top handoff check-handoff
 
-views-top: $(TOP_VIEW_FILES)
-
-$(TOP_VIEW_DIR)/views.md5: $(TOP_VIEW_INPUTS) FORCE
-	$(call stamp,$(TOP_VIEW_INPUTS))
-
-$(TOP_VIEW_FILES) &: $(TOP_VIEW_DIR)/views.md5
-	$(call finish_stage,rata_bp,views_slow,flow/abstract.tcl,CORNER=slow)
-	$(call finish_stage,rata_bp,views_typ,flow/abstract.tcl,CORNER=typ)
-	$(call finish_stage,rata_bp,views_fast,flow/abstract.tcl,CORNER=fast)
+views-top: $(call view_files,rata_bp$(CHECKED))
 
 # Package of each level
 # Files are renamed after their level, and the package holds only the scaled
 # extraction of each corner.
-HANDOFF_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner)_rc.spef)
-HANDOFF_VIEWS = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-    $(call HANDOFF_SPEFS,$(1))
-HANDOFF_COPIED = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(call HANDOFF_VIEWS,$(1))
+HANDOFF_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/$(1)$(CHECKED)/views/$(1)_$(corner)_rc.spef)
+HANDOFF_VIEWS = $(call view_files,$(1)$(CHECKED)) $(call HANDOFF_SPEFS,$(1))
+HANDOFF_COPIED = $(BUILD)/$(1)$(CHECKED)/final.gds $(BUILD)/$(1)$(CHECKED)/final.v $(call HANDOFF_VIEWS,$(1))
 HANDOFF_LEVEL = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(notdir $(call HANDOFF_VIEWS,$(1))))
 HANDOFF_SDCS = $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(HANDOFF_DIR)/$(1)/$(1).shift.sdc
-HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/8_final.odb $(call HANDOFF_SPEFS,$(1))
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(call FINISH_COMMON,$(1)$(CHECKED)) $(BUILD)/$(1)$(CHECKED)/8_final.odb \
+    $(call HANDOFF_SPEFS,$(1))
 HANDOFF_TOOLS = scripts/setup_kit.py scripts/check_cells.py
 HANDOFF_FILES = $(HANDOFF_DIR)/README.rst $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOOLS)) \
     $(foreach level,$(LEVELS),$(call HANDOFF_LEVEL,$(level)) $(call HANDOFF_SDCS,$(level)))
@@ -334,21 +396,21 @@ $(foreach level,$(LEVELS),$(call HANDOFF_SPEFS,$(level))): $(BUILD)/%_rc.spef: $
 # The stand-alone constraints name the reference pin that the working ones
 # pick with all three corners' extraction loaded.
 define handoff_rules
-$(BUILD)/$(1)/handoff.md5: $(call HANDOFF_COPIED,$(1)) FORCE
+$(BUILD)/$(1)$(CHECKED)/handoff.md5: $(call HANDOFF_COPIED,$(1)) FORCE
 	$$(call stamp,$(call HANDOFF_COPIED,$(1)))
 
-$(call HANDOFF_LEVEL,$(1)) &: $(BUILD)/$(1)/handoff.md5
+$(call HANDOFF_LEVEL,$(1)) &: $(BUILD)/$(1)$(CHECKED)/handoff.md5
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(1)$(CHECKED)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)$(CHECKED)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_DIR)/$(1)/
 
-$(BUILD)/$(1)/handoff_sdc.md5: $(call HANDOFF_SDC_INPUTS,$(1)) FORCE
+$(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5: $(call HANDOFF_SDC_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call HANDOFF_SDC_INPUTS,$(1)))
 
-$(call HANDOFF_SDCS,$(1)) &: $(BUILD)/$(1)/handoff_sdc.md5
-	$$(call finish_stage,$(1),handoff_sdc_func,flow/handoff_sdc.tcl,MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc)
-	$$(call finish_stage,$(1),handoff_sdc_shift,flow/handoff_sdc.tcl,MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).shift.sdc)
+$(call HANDOFF_SDCS,$(1)) &: $(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5
+	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_func,flow/handoff_sdc.tcl,MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc)
+	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_shift,flow/handoff_sdc.tcl,MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).shift.sdc)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
@@ -380,7 +442,7 @@ handoff: $(HANDOFF_FILES)
 # from inside it, as its README shows.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CHECK = python3 scripts/check_handoff.py --package $(HANDOFF_DIR) --kit $(KIT) --pnr '$(PNR_RUN)' --threads $(THREADS) \
-    --layout $(BUILD) --rules $(PLATFORM_DIR)/rcx_patterns.rules
+    --layout $(BUILD) --folder-suffix '$(CHECKED)' --rules $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_KIT = $(abspath $(CHECKS_DIR))/handoff_kit
 HANDOFF_BAD_VIEW = $(CHECKS_DIR)/handoff_bad_view/rata_bp_slow.lib
 

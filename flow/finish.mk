@@ -3,13 +3,13 @@
 # Stage scripts take the environment of flow.mk, with the hardened
 # partition's views named by PART_LEF and PART_LIB at the top.
 PART_VIEW_DIR = $(BUILD)/bp_partition/views
-PART_VIEW_FILES = $(PART_VIEW_DIR)/bp_partition.lef $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/bp_partition_$(corner).lib)
-PART_GDS_bp_partition =
-PART_GDS_rata_bp = $(BUILD)/bp_partition/final.gds
-
-PART_FINISH_bp_partition =
-PART_FINISH_rata_bp = $(PART_VIEW_FILES)
-FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PART_FINISH_$(1))
+view_files = $(BUILD)/$(1)/views/$(call level,$(1)).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(call level,$(1))_$(corner).lib)
+PART_VIEW_FILES = $(call view_files,bp_partition)
+part_folder = bp_partition$(if $(call changed,$(1)),_$(ECO))
+part_gds = $(if $(filter rata_bp,$(call level,$(1))),$(BUILD)/$(call part_folder,$(1))/final.gds)
+part_finish = $(if $(filter rata_bp,$(call level,$(1))),$(call view_files,$(call part_folder,$(1))))
+FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(call level,$(1)).func.sdc constraints/$(call level,$(1)).shift.sdc \
+    $(call part_finish,$(1))
 ROUTE_SLACK_FLOOR ?= -0.3
 
 # Run stage $(2) of level $(1) with the script $(3) and the settings $(4)
@@ -25,6 +25,12 @@ FIGURE_STAGES = 5_cts 6_grt 7_route 7_eco 8_final
 FINISH_TARGETS = 8_final.odb final.gds reports/8_final.png $(foreach stage,$(FIGURE_STAGES),reports/$(stage)_figures.txt)
 finish-part: $(addprefix $(BUILD)/bp_partition/,$(FINISH_TARGETS)) $(PART_VIEW_FILES)
 finish-top: $(addprefix $(BUILD)/rata_bp/,$(FINISH_TARGETS))
+
+# Release 1.2 on the routed layouts of release 1.1
+.PHONY: eco-part eco-top
+ECO_TARGETS = 8_final.odb final.gds reports/8_final.png reports/8_final_figures.txt
+eco-part: $(addprefix $(BUILD)/bp_partition_$(ECO)/,$(ECO_TARGETS)) $(call view_files,bp_partition_$(ECO))
+eco-top: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(ECO_TARGETS))
 views-part: $(PART_VIEW_FILES)
 
 # Clock tree
@@ -67,22 +73,37 @@ $(BUILD)/%/7_eco.md5: $$(call ECO_INPUTS,$$*) FORCE
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.md5
 	$(call finish_stage,$*,7_eco,flow/eco.tcl)
 
+# SRAMs idle in test mode
+# Release 1.2 gates each SRAM's memory enable with test_mode, as a functional
+# ECO on the routed 1.1 layout of each level before fill. The stage writes
+# that start as start.def for sign-off's frozen check.
+SRAM_COUNT_bp_partition = 4
+SRAM_COUNT_rata_bp = 5
+SRAM_IDLE_INPUTS = flow/sram_idle.tcl $(call FINISH_COMMON,$(1)_$(ECO)) $(BUILD)/$(1)/7_eco.odb
+
+$(BUILD)/%_$(ECO)/7_$(ECO).md5: $$(call SRAM_IDLE_INPUTS,$$*) FORCE
+	$(call stamp,$(call SRAM_IDLE_INPUTS,$*),"macros $(SRAM_COUNT_$*)")
+
+$(BUILD)/%_$(ECO)/7_$(ECO).odb $(BUILD)/%_$(ECO)/start.def &: $(BUILD)/%_$(ECO)/7_$(ECO).md5
+	$(call finish_stage,$*_$(ECO),7_$(ECO),flow/sram_idle.tcl,START_DB=$(BUILD)/$*/7_eco.odb SRAM_COUNT=$(SRAM_COUNT_$*))
+
 # Fill and final views
-FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/7_eco.odb
+routed_stage = $(if $(call changed,$(1)),7_$(ECO),7_eco)
+FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/$(call routed_stage,$(1)).odb
 
 $(BUILD)/%/8_final.md5: $$(call FINAL_INPUTS,$$*) FORCE
 	$(call stamp,$(call FINAL_INPUTS,$*))
 
 # The DEF, netlist and SDC are written in the same session as the database.
 $(BUILD)/%/8_final.odb: $(BUILD)/%/8_final.md5
-	$(call finish_stage,$*,8_final,flow/finish.tcl)
+	$(call finish_stage,$*,8_final,flow/finish.tcl,FINISH_FROM=$(call routed_stage,$*))
 
 $(BUILD)/%/8_final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/8_final.odb ;
 
 # GDS merge
 KLAYOUT_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
-GDS_LEFS = $(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS) $(if $(filter rata_bp,$(1)),$(PART_LEF))
-GDS_CELLS = $(CELLS_REF)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds) $(PART_GDS_$(1))
+GDS_LEFS = $(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS) $(if $(filter rata_bp,$(call level,$(1))),$(call part_lef,$(1)))
+GDS_CELLS = $(CELLS_REF)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds) $(call part_gds,$(1))
 GDS_INPUTS = flow/gds.py $(BUILD)/$(1)/8_final.def $(call GDS_LEFS,$(1)) $(call GDS_CELLS,$(1)) $(KLAYOUT_MAP)
 
 $(BUILD)/%/final.gds.md5: $$(call GDS_INPUTS,$$*) FORCE
@@ -93,16 +114,20 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.gds.md5
 	    $(addprefix --gds ,$(call GDS_CELLS,$*)) --map $(KLAYOUT_MAP) --out $@ \
 	    2>&1 | tee $(BUILD)/$*/reports/final_gds.log
 
-# Partition views, one session for each corner
-VIEW_INPUTS = flow/abstract.tcl $(call FINISH_COMMON,bp_partition) $(BUILD)/bp_partition/8_final.odb
+# Timing views of a level, one session for each corner
+# The partition's are read by the top's layout, and the package takes both
+# levels' views.
+VIEW_INPUTS = flow/abstract.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/8_final.odb
+define views_rules
+$(BUILD)/$(1)/views/views.md5: $(call VIEW_INPUTS,$(1)) FORCE
+	$$(call stamp,$(call VIEW_INPUTS,$(1)))
 
-$(PART_VIEW_DIR)/views.md5: $(VIEW_INPUTS) FORCE
-	$(call stamp,$(VIEW_INPUTS))
-
-$(PART_VIEW_FILES) &: $(PART_VIEW_DIR)/views.md5
-	$(call finish_stage,bp_partition,views_slow,flow/abstract.tcl,CORNER=slow)
-	$(call finish_stage,bp_partition,views_typ,flow/abstract.tcl,CORNER=typ)
-	$(call finish_stage,bp_partition,views_fast,flow/abstract.tcl,CORNER=fast)
+$(call view_files,$(1)) &: $(BUILD)/$(1)/views/views.md5
+	$$(call finish_stage,$(1),views_slow,flow/abstract.tcl,CORNER=slow)
+	$$(call finish_stage,$(1),views_typ,flow/abstract.tcl,CORNER=typ)
+	$$(call finish_stage,$(1),views_fast,flow/abstract.tcl,CORNER=fast)
+endef
+$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)),$(eval $(call views_rules,$(folder))))
 
 # Figures and clock arrivals of every stage
 define figures_rule

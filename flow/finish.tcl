@@ -6,7 +6,11 @@ source $::env(FLOW_DIR)/views.tcl
 set_thread_count $::env(THREADS)
 
 read_libs
-read_db $results/7_eco.odb
+
+# Start from the last routed database
+# The functional ECO of release 1.2 names its own routed database.
+set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_eco"}]
+read_db $results/$routed.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -369,7 +369,7 @@ def check_views(args, level, corner):
     liberty = args.liberty or os.path.join(args.package, level, f"{level}_{corner}.lib")
     netlist = os.path.join(args.package, level, f"{level}.v")
     sdc = os.path.join(args.package, level, f"{level}.func.sdc")
-    odb = os.path.join(args.layout, level, "8_final.odb")
+    odb = os.path.join(args.layout, level + args.folder_suffix, "8_final.odb")
     tech_lef = os.path.join(args.kit, "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
     tag = f"views {level} {corner}"
     problems = [f"{tag}: no {path}" for path in (liberty, netlist, sdc, odb, tech_lef, args.rules) if not os.path.isfile(path)]
@@ -460,7 +460,7 @@ def write_platform_view(args, level, corner, path):
     os.makedirs(work, exist_ok=True)
     stem = os.path.join(work, f"{level}_{corner}_platform")
     sdc = os.path.join(args.package, level, f"{level}.func.sdc")
-    odb = os.path.join(args.layout, level, "8_final.odb")
+    odb = os.path.join(args.layout, level + args.folder_suffix, "8_final.odb")
     for needed in (sdc, odb, args.rules, args.platform_rc):
         if not os.path.isfile(needed):
             sys.exit(f"check_handoff: no {needed}")
@@ -562,6 +562,8 @@ def main():
     parser.add_argument("--liberty", help="compare this file in place of the package's Liberty of the one level and corner")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS, help="largest slack difference to the working SDC, ns")
     parser.add_argument("--layout", help="build folder that holds LEVEL/8_final.odb")
+    parser.add_argument("--folder-suffix", default="",
+                        help="suffix of the level folders in --layout (_sram_idle for the layouts of release 1.2)")
     parser.add_argument("--rules", help="extraction rules of the platform")
     parser.add_argument("--platform-rc", help="the platform's wire and via resistance script, for --write-view")
     parser.add_argument("--write-view", metavar="FILE",
