@@ -21,7 +21,7 @@ define synthesize
 	LIB_FILES="$(SYNTH_LIBS_$(1))" LEF_FILES="$(SYNTH_LEFS_$(1))" \
 	RTL_FILES="$(RTL_$(1))" RTL_DEFINES="$(DEFINES_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	RESET_PORTS="$(RESETS_$(1))" SDC_FILE="$(SDC_$(1))" SDC_DIR="$(SDC_DIR)" \
-	$(SYNTH) --run-record $(BUILD)/$(1)/reports/synth.run.json tools/synth.tcl $(call level,$(1)) \
+	$(SYNTH) --run-record $(BUILD)/$(1)/reports/synth.run.json tools/synth.tcl $(call level_of,$(1)) \
 	    2>&1 | tee $(BUILD)/$(1)/reports/synth.log
 	grep -h -e 'FLOW-040' -e 'FLOW-042' -e 'FLOW-046' -e 'PROOF-001' \
 	    $(BUILD)/$(1)/reports/synth.log > $(BUILD)/$(1)/reports/synth_timing.txt
@@ -52,32 +52,32 @@ EQUIV_EXTRA_rata_bp = "control_rule: off" "reset: {rst_n: 0, apb_presetn: 0}" "r
 define check-equivalence
 	rm -rf $(EQUIV_ROOT)/$(1)/equiv
 	mkdir -p $(EQUIV_ROOT)/$(1)/equiv/in
-	$(SYNTH) ref --top $(call level,$(1)) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
+	$(SYNTH) ref --top $(call level_of,$(1)) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -D,$(DEFINES_$(1))) \
 	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/equiv/in/ref.found \
 	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
 	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/equiv/in/net.v \
-	    --top $(call level,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level,$(1))),--tie-partition-scan-inputs)
-	$(if $(EQUIV_TIE_$(call level,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
+	    --top $(call level_of,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level_of,$(1))),--tie-partition-scan-inputs)
+	$(if $(EQUIV_TIE_$(call level_of,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
 	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(call level,$(1))'" \
-	    "verilog_design2_top: '$(call level,$(1))'" \
+	    "verilog_design1_top: '$(call level_of,$(1))'" \
+	    "verilog_design2_top: '$(call level_of,$(1))'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS_$(1))),'$(lib)'))]" \
 	    "mode: replace" \
 	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(1)/equiv/in/ref.found && echo dont_care || echo free)" \
 	    "coarse_cells: true" \
-	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(call level,$(1))))]" \
-	    "constants: {$(EQUIV_CONSTANTS_$(call level,$(1)))}" \
+	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(call level_of,$(1))))]" \
+	    "constants: {$(EQUIV_CONSTANTS_$(call level_of,$(1)))}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
 	    "report_json: report.json" \
 	    "log_file: equiv.log" \
-	    $(EQUIV_EXTRA_$(call level,$(1))) \
+	    $(EQUIV_EXTRA_$(call level_of,$(1))) \
 	    > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
 	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
 endef
