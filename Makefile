@@ -144,7 +144,7 @@ $(BUILD)/%/synth.md5: $$(call SYNTH_INPUTS,$$*) FORCE
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 	$(call synthesize,$*)
-	python3 scripts/check_cells.py $@ --top $(call level,$*) --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$*)) \
+	python3 scripts/check_cells.py $@ --top $(call level_of,$*) --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$*)) \
 	    $(addprefix --macro-lib ,$(SRAM_LIBS_slow) $(filter %/bp_partition_slow.lib,$(SYNTH_LIBS_$*))) \
 	    --report $(BUILD)/$*/reports/synth_cells.txt
 	tail -n 8 $(BUILD)/$*/reports/synth_cells.txt
@@ -168,7 +168,7 @@ check-cells: $(KIT_VIEWS) $(CHECK_NETLISTS)
 	    echo "check-cells: FAIL, the bad netlist passed"; exit 1; fi
 	@echo "check-cells: the bad netlist was rejected as it must be"
 	@$(foreach netlist,$(CHECK_NETLISTS),\
-	    python3 scripts/check_cells.py $(netlist) --top $(call level,$(notdir $(patsubst %/,%,$(dir $(netlist))))) \
+	    python3 scripts/check_cells.py $(netlist) --top $(call level_of,$(notdir $(patsubst %/,%,$(dir $(netlist))))) \
 	        --lib $(SLOW_LIB) $(addprefix --macro ,$(MACROS_$(notdir $(patsubst %/,%,$(dir $(netlist))))));)
 	@echo "check-cells: PASS"
 

@@ -3,12 +3,12 @@
 # Stage scripts take the environment of flow.mk, with the hardened
 # partition's views named by PART_LEF and PART_LIB at the top.
 PART_VIEW_DIR = $(BUILD)/bp_partition/views
-view_files = $(BUILD)/$(1)/views/$(call level,$(1)).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(call level,$(1))_$(corner).lib)
+view_files = $(BUILD)/$(1)/views/$(call level_of,$(1)).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(call level_of,$(1))_$(corner).lib)
 PART_VIEW_FILES = $(call view_files,bp_partition)
 part_folder = bp_partition$(if $(call changed,$(1)),_$(ECO))
-part_gds = $(if $(filter rata_bp,$(call level,$(1))),$(BUILD)/$(call part_folder,$(1))/final.gds)
-part_finish = $(if $(filter rata_bp,$(call level,$(1))),$(call view_files,$(call part_folder,$(1))))
-FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(call level,$(1)).func.sdc constraints/$(call level,$(1)).shift.sdc \
+part_gds = $(if $(filter rata_bp,$(call level_of,$(1))),$(BUILD)/$(call part_folder,$(1))/final.gds)
+part_finish = $(if $(filter rata_bp,$(call level_of,$(1))),$(call view_files,$(call part_folder,$(1))))
+FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(call level_of,$(1)).func.sdc constraints/$(call level_of,$(1)).shift.sdc \
     $(call part_finish,$(1))
 ROUTE_SLACK_FLOOR ?= -0.3
 
@@ -102,7 +102,7 @@ $(BUILD)/%/8_final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/8_fin
 
 # GDS merge
 KLAYOUT_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
-GDS_LEFS = $(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS) $(if $(filter rata_bp,$(call level,$(1))),$(call part_lef,$(1)))
+GDS_LEFS = $(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS) $(if $(filter rata_bp,$(call level_of,$(1))),$(call part_lef,$(1)))
 GDS_CELLS = $(CELLS_REF)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds) $(call part_gds,$(1))
 GDS_INPUTS = flow/gds.py $(BUILD)/$(1)/8_final.def $(call GDS_LEFS,$(1)) $(call GDS_CELLS,$(1)) $(KLAYOUT_MAP)
 

@@ -7,17 +7,17 @@ PART_LIB ?= $(BUILD)/bp_partition/views/bp_partition_slow.lib
 # Build folders of release 1.2
 # Its layouts are made in a folder named after the level and the change
 # (bp_partition_sram_idle), and its top reads the changed partition's views.
-level = $(patsubst %_$(ECO),%,$(1))
+level_of = $(patsubst %_$(ECO),%,$(1))
 changed = $(filter %_$(ECO),$(1))
 part_lef = $(if $(call changed,$(1)),$(BUILD)/bp_partition_$(ECO)/views/bp_partition.lef,$(PART_LEF))
 part_lib = $(if $(call changed,$(1)),$(BUILD)/bp_partition_$(ECO)/views/bp_partition_slow.lib,$(PART_LIB))
-part_views = $(if $(filter rata_bp,$(call level,$(1))),$(call part_lef,$(1)) $(call part_lib,$(1)))
+part_views = $(if $(filter rata_bp,$(call level_of,$(1))),$(call part_lef,$(1)) $(call part_lib,$(1)))
 
 PICTURE_RUN ?= openroad -no_init -no_splash -exit
 
-FLOW_COMMON = flow/views.tcl flow/wire_rc.tcl flow/settings_$(call level,$(1)).tcl $(KIT_VIEWS) $(call part_views,$(1))
-FLOW_ENV = FLOW_DIR=flow LEVEL=$(call level,$(1)) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) \
-    SDC_FUNC=constraints/$(call level,$(1)).func.sdc SDC_SHIFT=constraints/$(call level,$(1)).shift.sdc \
+FLOW_COMMON = flow/views.tcl flow/wire_rc.tcl flow/settings_$(call level_of,$(1)).tcl $(KIT_VIEWS) $(call part_views,$(1))
+FLOW_ENV = FLOW_DIR=flow LEVEL=$(call level_of,$(1)) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) \
+    SDC_FUNC=constraints/$(call level_of,$(1)).func.sdc SDC_SHIFT=constraints/$(call level_of,$(1)).shift.sdc \
     PART_LEF=$(call part_lef,$(1)) PART_LIB=$(call part_lib,$(1))
 
 # Run stage $(2) of level $(1)
