@@ -4,8 +4,9 @@ Design review
 The plan was checked against concrete cases before any RTL was written. Each
 row gives a case that fails on the unreviewed plan, how serious it is, what the
 design does about it, and the test or run that shows the fix. The first eight
-rows come from the review of the architecture plan, the last four from a second
-reading of the plan and the requirements.
+rows come from the review of the architecture plan, the next four from a second
+reading of the plan and the requirements, and rows E1 to E3 from the review of
+the change of release 1.2, which holds every SRAM idle in test mode.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,40 @@ reading of the plan and the requirements.
      - A table access while ``BUSY`` is 1 completes with ``pslverr`` and never
        reaches the table.
      - ``regs``, with one table read and one table write during a run
+   * - E1
+     - The last unload ends with ``scan_en`` at 1, and ``test_mode`` falls with
+       ``clk`` stopped low and ``rst_n`` low. The request registers have no
+       reset and keep the last pattern, so once the clocks restart each rising
+       edge shifts the chain into ``request_men`` and ``request_wen``, and each
+       falling edge can write leftover data at a leftover address, the cosine
+       table included, until ``scan_en`` falls.
+     - high
+     - ``scan_en`` falls first, then ``test_mode`` falls with ``clk`` stopped
+       low and ``rst_n`` low (interface document, Test). Gating ``A_MEN`` with
+       the core reset instead would use up the half-cycle path to the macro
+       with the reset's input budget.
+     - ``make check-retention``, which leaves test mode in this order on the
+       netlists of both releases; ``core_reset`` of the 1.2 testbench
+   * - E2
+     - A thirteenth testbench run fails the design check. Streaming in test
+       mode needs a started reconstruction, during which a cosine write is
+       refused, so a planted fault would pass. Every run rewrites the view and
+       band SRAMs that it reads, so their gates would go unseen.
+     - medium
+     - The check joins the ``core_reset`` run, writes a second table in test
+       mode without starting a reconstruction, and then reconstructs one band
+       whose pixels depend on the table. The view and band SRAMs are covered
+       at netlist level.
+     - ``core_reset``; the planted fault ``cosine_gate_removed`` of both
+       release 1.2 configurations, under which that run fails;
+       ``make check-retention``
+   * - E3
+     - With ``A_MEN`` held low the macro's output keeps its last read, which is
+       0 in RTL simulation and all ones or random in netlist simulation from
+       other start states, so a cosine read in test mode has no stated value.
+     - low
+     - The interface document states both outcomes: a write completes with
+       OKAY and has no effect, a read completes with OKAY and undefined data.
+       The change gates the memory enables only, so no read path changes.
+     - the interface document's table (section Test); ``core_reset`` checks
+       the write's lack of effect and reads nothing in test mode

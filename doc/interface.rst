@@ -313,6 +313,67 @@ segment k and then chains 2(k mod 2) and 2(k mod 2)+1 of partition ``u_part``
 k/2. In functional mode ``scan_en`` and ``test_mode`` must be 0, and
 ``scan_out`` is undefined.
 
+``test_mode`` is a static test signal. From release 1.2 on it holds the memory
+enable of all 21 SRAMs low, so neither shift nor capture can start an access,
+and every SRAM keeps its contents through a scan test. The request registers
+in front of each SRAM are still scanned. They have no reset and hold the last
+pattern when test mode ends, so you must leave test mode in exactly this
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Action
+     - Condition
+   * - 1
+     - ``scan_en`` falls
+     - after the last unload, ``test_mode`` still 1
+   * - 2
+     - ``clk`` and ``apb_pclk`` stop low, ``rst_n`` and ``apb_presetn`` are
+       asserted
+     - ``scan_en`` is 0
+   * - 3
+     - ``test_mode`` falls
+     - ``clk`` stopped low, ``rst_n`` low
+   * - 4
+     - the clocks restart
+     - ``test_mode`` is 0
+   * - 5
+     - ``rst_n`` and ``apb_presetn`` are released
+     - at least one ``clk`` cycle after the restart
+
+With ``scan_en`` at 0 and the core in reset, the first rising edge of ``clk``
+loads every request register from reset-cleared sources, so the first falling
+edge, which clocks the SRAMs, finds every memory enable low. If ``test_mode``
+fell with ``scan_en`` still 1, the restarted clocks would shift the chains
+through the request registers and could write leftover data to leftover
+addresses, the cosine table included. ``apb_presetn`` is asserted in step 2
+because the APB slave's registers also hold the last scan pattern. Enter test
+mode the other way round: raise ``test_mode`` only while ``clk`` is stopped
+low.
+
+While ``test_mode`` is 1 the three reset synchronisers are bypassed, so both
+domains are out of reset whatever ``rst_n`` and ``apb_presetn`` do. Asserting
+either reset in test mode changes no register. A reset that is low when
+``test_mode`` falls takes effect at that moment, as an asynchronous assertion.
+
+A reconstruction in test mode is not supported. An APB access to the cosine
+table in test mode, with ``scan_en`` at 0, completes as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access while ``test_mode`` is 1
+     - Outcome
+   * - ``COS`` write
+     - completes with OKAY and has no effect; the table keeps its contents
+   * - ``COS`` read
+     - completes with OKAY, and the data is undefined (the macro's output
+       holds its last read)
+
 Partition ports
 ---------------
 

@@ -295,13 +295,29 @@ eight. In mode ``shift`` both clock ports carry the 25 MHz tester clock and are
 timed as one clock. ``test_mode`` forces every clock gate open and holds the
 resets inactive. No chain ends on a synchroniser's first stage.
 
+From release 1.2 on, ``test_mode`` also holds every SRAM idle: each wrapper
+drives the macro's memory enable as ``request_men & ~test_mode``. The request
+registers are scanned and hold whatever the chains shift through them, so
+without the gate every shift clock and capture pulse could start an access at
+random. ``test_mode`` is used rather than ``scan_en`` because it stays at 1
+through shift and capture, and because both timing modes hold it by case
+analysis, so the gate adds no timed path. ``test_mode`` rises only while
+``clk`` is stopped low. To leave test mode, ``scan_en`` falls first, and then
+``test_mode`` falls with ``clk`` stopped low and ``rst_n`` low; ``rst_n`` is
+released after the clocks restart. The interface document (section "Test")
+gives the sequence, the effect of each reset in test mode and the outcome of a
+cosine-table access in test mode.
+
 Every SRAM wrapper clocks its macro on the falling edge of ``clk``: address,
 data and controls come from rising-edge registers half a cycle earlier, which
 leaves about 3 ns of hold margin without buffers. Read data is captured at the
 macro's next falling edge, 8 ns after the read, by a register at its pins, and
 passed on to a rising-edge register. No multicycle exception covers this path.
 A_DLY is tied high, the bit mask is tied to all ones, and the BIST ports are tied
-inactive.
+inactive. The memory enable's path, from ``request_men`` through the test-mode
+gate to ``A_MEN``, is a half-cycle path like the others, and the flow's timer
+reads 1.6 to 2.7 ns of setup slack on it at the slow corner
+(``runs/sram_idle.rst``).
 
 Size
 ----
@@ -431,3 +447,25 @@ Hold is repaired at the top only on extracted wires, in the ECO stage, with
 0.08 ns in hand. The estimates of placement and global routing put the core
 tree's registers up to 0.3 ns later than extraction does, and in mode ``shift``
 repair on them padded every path between the two trees.
+
+Functional ECO
+--------------
+
+A change after a release is made on the released layout when it is small
+enough, so that the signed-off design is kept and only the change is judged
+again. The RTL, the testbench and the flow of the release stay as they are,
+and ``make`` still rebuilds the released databases from them. The RTL and
+testbench change is a patch in ``eco/``, which ``make eco-rtl`` applies to a
+copy under ``build/``. A script on each level's last routed database before
+fill makes the change by query, places new cells in free sites with every
+existing cell fixed, routes only the touched nets, extracts, and repairs only
+what a report then shows. The partition is changed first and its views are
+rebuilt one corner per session, and the top is then changed on its own
+database with those views. Each changed level has its own sign-off
+configuration, which includes the same locked limits, freezes the ports, pins,
+pin order, outline, clock tree and placement of the start, bounds the cells
+added and the nets rerouted, and plants a fault that its test must catch.
+
+Release 1.2 is the first such change. It adds one ``sg13g2_nor2b_1`` beside the
+``A_MEN`` pin of each SRAM (four in each partition, five at the top) and
+reroutes 11 nets in the partition and 62 at the top (``runs/sram_idle.rst``).

@@ -59,6 +59,38 @@ trial r25, the estimates would count those vias twice. ``flow/wire_rc.tcl``
 therefore takes the rules' resistance, the fitted capacitance, and the rules'
 value for TopMetal1 (0.011 ohm/um), which the platform leaves unset.
 
+Metal1 is left out of the fit, and ``flow/wire_rc.tcl`` keeps the platform's
+placeholder capacitance for it (1e-10 pF/um), for two reasons. Both levels
+route signals from Metal2 up, so neither the placement nor the global-route
+estimates put a signal wire on Metal1, and the extraction takes Metal1's
+resistance and capacitance from the rules file, as it does for every layer.
+The routed layouts also carry no Metal1 wire to fit. Run on the routed 1.1
+layouts (r29 and r30) with sign-off's typical extraction, the fit reports
+each layer's wire:
+
+.. code-block:: text
+
+   fit_wire_rc: reading build/bp_partition/8_final.def and build/signoff/bp_partition/parasitics/typ_1p20V_25C.spef
+   fit_wire_rc: Metal2          199396 um, 25.69% of the signal wire
+   fit_wire_rc: Metal3          249717 um, 32.17% of the signal wire
+   fit_wire_rc: Metal4          188660 um, 24.31% of the signal wire
+   fit_wire_rc: Metal5          138439 um, 17.84% of the signal wire
+   fit_wire_rc: 0 nets have Metal1 wire, 0.00 um each on average
+   fit_wire_rc: reading build/rata_bp/8_final.def and build/signoff/rata_bp/parasitics/typ_1p20V_25C.spef
+   fit_wire_rc: Metal2          402881 um, 14.45% of the signal wire
+   fit_wire_rc: Metal3          975339 um, 34.99% of the signal wire
+   fit_wire_rc: Metal4          310067 um, 11.12% of the signal wire
+   fit_wire_rc: Metal5         1088223 um, 39.04% of the signal wire
+   fit_wire_rc: TopMetal1        11003 um,  0.39% of the signal wire
+   fit_wire_rc: 0 nets have Metal1 wire, 0.00 um each on average
+
+Every Metal1 entry in the routed DEF files is the landing of a Via1 on a cell
+pin, with no length: 49,082 in the partition and 107,751 at the top
+(``grep -c 'NEW Metal1'`` over the NETS section). The comment on the
+Metal1 line of ``flow/wire_rc.tcl`` says so since release 1.2. It changes no
+setting, and both levels rebuilt with final DEF files equal to those of r29
+and r30 (``runs/start_1_1.md5``, checked by ``make check-start``).
+
 The platform's ``set_wire_rc`` values for placement estimates were left as
 they are. Routed nets of 100 to 500 um show 1.9 to 2.2 ohm/um and 0.15 to
 0.17 fF/um, close to its 2.07 ohm/um and 0.173 fF/um for signals. The clock
