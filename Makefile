@@ -87,7 +87,7 @@ endef
         $(addprefix equiv-,$(LEVELS))
 FORCE:
 
-all: synth-part synth-top place finish-part finish-top handoff
+all: synth-part synth-top place finish-part finish-top eco handoff
 
 # Restricted kit views
 kit: $(KIT_VIEWS)
@@ -106,7 +106,7 @@ ECO = sram_idle
 ECO_SRC = $(BUILD)/$(ECO)
 ECO_PATCH = eco/$(ECO).patch
 ECO_COPIED = $(sort $(wildcard rtl/*.sv)) tb/rata_bp_tb.sv
-.PHONY: eco-rtl
+.PHONY: eco eco-rtl
 eco-rtl: $(ECO_SRC)/patched
 
 $(ECO_SRC)/source.md5: $(ECO_PATCH) $(ECO_COPIED) FORCE
@@ -131,6 +131,9 @@ $(foreach level,$(LEVELS),$(foreach name,DEFINES RESETS BLACKBOXES MACROS SDC SY
     $(eval $(name)_$(level)_$(ECO) = $($(name)_$(level)))))
 SYNTH_LIBS_bp_partition_$(ECO) = $(SYNTH_LIBS_bp_partition)
 SYNTH_LIBS_rata_bp_$(ECO) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_$(ECO)/views/bp_partition_slow.lib
+
+# Everything that the configurations of release 1.2 read
+eco: eco-rtl eco-part eco-top $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth.v)
 
 # Synthesis
 synth-part: $(BUILD)/bp_partition/synth.v
@@ -318,7 +321,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNED ?= $(ECO_LEVELS)
 
-signoff: finish-part finish-top eco-part eco-top
+signoff: finish-part finish-top eco
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
@@ -341,7 +344,7 @@ $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SI
 	    --flow-signoff-wires $(BUILD)/$*/reports/8_final_signoff_wires.txt --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
 
 # Release bars at both levels, on the build that make signoff judged
-release: finish-part finish-top eco-part eco-top
+release: finish-part finish-top eco
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) &&) true
 
 # Pictures for the documents
