@@ -10,7 +10,7 @@ as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
 ``make handoff`` writes the package to ``build/handoff/`` from the final
-layouts, and copies this document into it as ``README.rst``. It builds
+layouts of release 1.2, in which every SRAM is idle in test mode, and copies this document into it as ``README.rst``. It builds
 whatever is out of date first. The table names the target that writes each
 file, and ``LEVEL`` stands for ``bp_partition`` or ``rata_bp``.
 
@@ -187,14 +187,14 @@ the line below:
 
 .. code-block:: text
 
-   check_cells: PASS, 30635 instances under rata_bp in rata_bp/rata_bp.v
+   check_cells: PASS, 30808 instances under rata_bp in rata_bp/rata_bp.v
 
 Checks
 ------
 
-The package passed these checks on runs r29 (bp_partition) and r30
-(rata_bp), built from a fresh clone at commit b01f665, the release of
-version 1.1.
+The package passed these checks on runs r31 (bp_partition) and r32
+(rata_bp), built from a fresh clone at commit a4a6d8c, the release of
+version 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +204,8 @@ version 1.1.
      - Command
      - Result
    * - Sign-off, whole runs at both levels
-     - ``signoff run signoff/bp_partition.toml``,
-       ``signoff run signoff/rata_bp.toml``
+     - ``signoff run signoff/bp_partition_sram_idle.toml``,
+       ``signoff run signoff/rata_bp_sram_idle.toml``
      - SIGNOFF PASS at both levels
    * - Hand-off package
      - ``make check-handoff``
@@ -214,12 +214,15 @@ version 1.1.
        working constraints, and every clock-to-output, setup and hold arc of
        each view within 30 ps of the routed layout
    * - Approved cells
-     - ``make check-cells CHECK_STAGES="synth final"``
+     - ``make check-cells``
      - no instance outside the approved list in the synthesized and final
-       netlists of both levels
+       netlists of both levels and both releases
    * - Equivalence
-     - ``make equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final``
-     - the final netlist of each level proved equal to its RTL
+     - ``make equiv-bp_partition_sram_idle equiv-rata_bp_sram_idle``
+     - the final netlist of each level proved equal to the RTL of release 1.2
+   * - SRAM retention
+     - ``make check-retention``
+     - every word of the 21 SRAMs kept through a scan test
 
 ``make check-handoff`` reads each hand-off SDC in a fresh session with the
 package's netlist and scaled SPEF and the kit's Liberty, at the slow and the

@@ -7,9 +7,11 @@ of its own in a strip along its north edge. You place it as one block and see
 only its own pins. Ports, registers and stream formats are given in the
 interface document.
 
-Layout figures on this page come from release 1.1, whose routed layouts run
-r29 signs off for ``bp_partition`` and run r30 for ``rata_bp``, and each table
-names its run.
+Layout figures on this page come from release 1.2, whose routed layouts run
+r31 signs off for ``bp_partition`` and run r32 for ``rata_bp``, and each table
+names its run. Release 1.2 is a functional ECO on the 1.1 layouts (runs r29
+and r30) that adds nine gates and keeps every pin, placed cell and clock tree
+of 1.1.
 
 Outline and pins
 ----------------
@@ -26,18 +28,18 @@ Outline and pins
      - 3,576.48
      - 1,716.12
      - 6.14
-     - r30
+     - r32
    * - ``bp_partition``, for reference
      - 849.12
      - 1,251.18
      - 1.06
-     - r29
+     - r31
 
 Coordinates are in um from the south-west corner of ``rata_bp``, and spans are
 measured between pin centres. Every signal pin is a shape 0.20 um wide and
 0.72 um deep on the outline. The south edge has no pins.
 
-.. list-table:: Pin groups of ``rata_bp`` (r30)
+.. list-table:: Pin groups of ``rata_bp`` (r32)
    :header-rows: 1
    :widths: 40 10 8 24 18
 
@@ -152,7 +154,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across
 the core and alternate, one every 37.80 um, so that each net has a pitch of
 75.60 um.
 
-.. list-table:: Supply straps of ``rata_bp`` (r30)
+.. list-table:: Supply straps of ``rata_bp`` (r32)
    :header-rows: 1
 
    * - Net
@@ -217,13 +219,13 @@ each partition draws the power of its own run.
      - 0.110% (1.32 mV)
      - 0.090% (1.08 mV)
      - 1.89%
-     - r29
+     - r31
    * - ``rata_bp``, own grid
      - 1%
      - 0.151% (1.81 mV)
      - 0.122% (1.46 mV)
      - 0.85%
-     - r30
+     - r32
    * - whole block
      - 3%
      - 0.261% at most
@@ -235,7 +237,7 @@ Note that these figures hold the whole length of every TopMetal2 strap at the
 ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
 3,566.9 um long and 4.00 um wide, about 892 squares, or 12.9 ohm at the
 technology LEF's 0.0145 ohm per square. A current I drawn evenly along it drops
-I x 12.9 ohm / 8 at its middle. The r30 power spread evenly over the 22 ``VDD``
+I x 12.9 ohm / 8 at its middle. The r32 power spread evenly over the 22 ``VDD``
 straps is 9.9 mA each, which gives about 16 mV (1.3% of 1.20 V), more than the
 0.85% left in the top's share. The horizontal straps and rails below TopMetal2
 carry part of that current, but no run has measured the block fed at the strap
@@ -258,19 +260,19 @@ Power on the workload
      - 29.04
      - 4.46
      - 0.005
-     - r29
+     - r31
    * - ``rata_bp``, own cells and SRAMs
      - 62.00
      - 18.24
      - 8.78
      - 0.009
-     - r30
+     - r32
    * - ``rata_bp``, whole block
-     - 261.11
+     - 261.12
      - 134.40
      - 26.60
      - 0.03
-     - r29, r30
+     - r31, r32
 
 The workload is the testbench's ``workload`` run at the typical corner with
 ``clk`` at 8 ns. It loads the cosine table and then reconstructs band 32 of a
@@ -310,32 +312,32 @@ edge.
      - 5,442 registers of the top
      - 2.048 (1.952 to 2.118)
      - 0.925 (0.865 to 0.982)
-     - r30
+     - r32
    * - ``clk``
      - clock pins of ``u_part0`` to ``u_part3``
      - 0.951 to 1.068
      - 0.447 to 0.555
-     - r30
+     - r32
    * - ``clk``
      - 2,482 registers of a partition, from its own clock pin
      - 1.226 (1.089 to 1.317)
      - 0.515 (0.446 to 0.579)
-     - r29
+     - r31
    * - ``clk``
      - 5 SRAM clock pins of the top
      - 1.952 to 2.069
      - 0.865 to 0.943
-     - r30
+     - r32
    * - ``clk``
      - 4 SRAM clock pins of a partition, from its own clock pin
      - 1.113 to 1.174
      - 0.452 to 0.506
-     - r29
+     - r31
    * - ``apb_pclk``
      - 86 registers
      - 2.057 (2.055 to 2.059)
      - 0.884 (0.881 to 0.886)
-     - r30
+     - r32
 
 A partition's registers therefore see 2.18 to 2.29 ns from the top's ``clk``
 pin at the slow corner, 0.13 to 0.25 ns after the top's own registers.
@@ -356,17 +358,17 @@ LEF's via resistance, which the flow has used in every stage since release
      - registers of the top
      - 2.045
      - 0.925
-     - r30
+     - r32
    * - ``apb_pclk``
      - registers of the top
      - 2.038
      - 0.879
-     - r30
+     - r32
    * - ``clk``
      - registers of a partition, from its own clock pin
      - 1.218
      - 0.513
-     - r29
+     - r31
 
 Balance your tree against each clock pin as a sink with the insertion delay of
 the top's registers, 2.05 ns slow and 0.93 ns fast for ``clk``, and 2.04 to
@@ -374,10 +376,10 @@ the top's registers, 2.05 ns slow and 0.93 ns fast for ``clk``, and 2.04 to
 delays on both clock pins as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, and ``make check-handoff`` holds every
 clock-to-output, setup and hold arc of each view within 0.03 ns of the routed
-layout extracted as sign-off does (13 ps at most on runs r29 and r30).
+layout extracted as sign-off does (13 ps at most on runs r31 and r32).
 Release 1.0's views put the core tree about 0.17 ns early, and its top views
 at the typical and fast corners carried the partition's slow timing on
-``scan_out``. Take the views of release 1.1.
+``scan_out``. Take the views of release 1.2.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -439,9 +441,9 @@ In scan shift both ``clk`` and ``apb_pclk`` must carry the same 25 MHz tester
 clock, which the block times as one clock with no skew between the two pins.
 The APB tree is delayed at its root by a chain of buffers, and on sign-off's
 extraction the two trees end within 0.05 ns of each other (2.038 and 2.045 ns
-slow, 0.879 and 0.925 ns fast). The smallest hold slack of run r30 in
+slow, 0.879 and 0.925 ns fast). The smallest hold slack of run r32 in
 shift, +0.141 ns at the fast corner, is on an input of the projection stream.
-Timed on sign-off's fast extraction of r30, the paths from the APB tree into
+Timed on sign-off's fast extraction of r32, the paths from the APB tree into
 the core tree keep +0.191 ns of hold and those from the core tree into the
 APB tree +0.181 ns (measured with the flow's timer, which reads hold 20 to
 35 ps lower than sign-off). A tester clock that reaches one pin earlier than
@@ -456,7 +458,7 @@ asynchronously and released at any time, and each is released inside the
 block by a two-stage synchroniser on its own clock, so the clock must run for
 the release to take effect. ``rst_n`` is also synchronised into the APB domain.
 ``test_mode`` holds both resets inactive, so it must be 0 whenever a reset is
-meant to act.
+meant to act, and it holds the memory enable of every SRAM low.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +486,7 @@ meant to act.
    * - scan test
      - holds scan data
      - holds scan data
-     - may be overwritten (see `Test`_)
+     - kept, when test mode is left as in `Test`_
 
 After power-up and after every scan test, bring the block up in this order:
 
@@ -493,16 +495,18 @@ After power-up and after every scan test, bring the block up in this order:
 #. Release both resets, in either order.
 #. Read ``ID`` until it returns 0x5242_0008 without ``pslverr``, which shows
    that the core's release has reached the APB domain.
-#. Write the whole cosine table, ``COS[0]`` to ``COS[255]`` at 0x400 to 0x7FC,
-   with the values of the specification (section "Cosine table"). Each write
-   takes seven or eight ``apb_pclk`` cycles, about 41 us for the table at
-   50 MHz.
+#. After power-up, write the whole cosine table, ``COS[0]`` to ``COS[255]`` at
+   0x400 to 0x7FC, with the values of the specification (section "Cosine
+   table"). Each write takes seven or eight ``apb_pclk`` cycles, about 41 us
+   for the table at 50 MHz. After a scan test the table is still loaded.
 #. Write ``BANDS`` if the run is not a whole slice, and write 1 to
    ``CTRL.START``.
 
-The table is not touched by either reset, so it needs loading again only after
-a power cycle or a scan test. The view and band SRAMs also keep their contents,
-but every run rewrites what it reads.
+The table is not touched by either reset or by a scan test that leaves test
+mode as in `Test`_, so it needs loading again only after a power cycle. The
+view and band SRAMs also keep their contents, but every run rewrites what it
+reads. Release 1.1 and earlier let scan shift and capture write every SRAM, so
+with those releases the table must be loaded again after every scan test.
 
 Projection producer
 -------------------
@@ -543,7 +547,7 @@ chains. Top chain k runs from ``scan_in[k]`` through a segment of the top's own
 flip-flops and then through two chains of partition ``u_part`` k/2, its chains
 0 and 1 for even k and 2 and 3 for odd k, to ``scan_out[k]``. There is no
 compression. The lengths below were traced and shifted by the project's scan
-shift check on the r30 netlist.
+shift check on the r32 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +637,9 @@ chain 0, and no chain ends on the first stage of a synchroniser.
      - 0
      - one pulse of the tester clock
 
-``test_mode`` opens every clock gate and holds both resets inactive. In
-function ``scan_out`` is undefined. Both timing modes hold ``scan_en`` and
+``test_mode`` opens every clock gate, holds both resets inactive and holds
+the memory enable of every SRAM low, so neither shift nor capture can start an
+SRAM access. In function ``scan_out`` is undefined. Both timing modes hold ``scan_en`` and
 ``test_mode`` constant, so their own paths to the flip-flops and clock gates
 were not timed. Change them with the tester clock stopped, or a whole 40 ns
 period before the next rising edge. The shift mode times the flip-flops' data
@@ -642,6 +647,33 @@ inputs as well as their scan inputs at 40 ns, which covers a capture pulse of
 the tester clock. Capture at the functional clocks was not timed with
 ``test_mode`` at 1. The scan shift check drives ``scan_in`` 5 ns after the
 rising edge and strobes ``scan_out`` 5 ns before it.
+
+The test controller must enter and leave test mode in this order, so that the
+SRAMs keep their contents through a scan test. The order of leaving matters
+because the request registers in front of the SRAMs have no reset and hold the
+last pattern.
+
+#. Stop ``clk`` and ``apb_pclk`` low, then raise ``test_mode``. Keep
+   ``scan_en`` at 0 until ``test_mode`` is 1.
+#. Run the scan test: loads with ``scan_en`` at 1 and capture pulses with
+   ``scan_en`` at 0, on the tester clock.
+#. After the last unload, lower ``scan_en`` first.
+#. With both clocks stopped low, assert ``rst_n`` and ``apb_presetn``.
+#. Lower ``test_mode`` while ``clk`` is still stopped low and ``rst_n`` is
+   low.
+#. Restart both clocks at their functional periods, and release ``rst_n`` and
+   ``apb_presetn`` after at least one ``clk`` cycle.
+
+The first rising edge of ``clk`` in reset loads every request register from
+reset-cleared sources, and the first falling edge, which clocks the SRAMs,
+finds every memory enable low. If ``test_mode`` falls while ``scan_en`` is
+still 1, the restarted clocks shift the chains through the request registers
+and can write leftover data at leftover addresses, the cosine table included.
+``make check-retention`` runs this sequence on the final netlists with four
+random loads and compares all 10,496 words of the 21 SRAMs (none changed on
+release 1.2, 9,924 changed on release 1.1). While ``test_mode`` is 1, a
+``COS`` write completes with OKAY and no effect, and a ``COS`` read completes
+with OKAY and undefined data (interface document, section "Test").
 
 The block does not provide the following:
 
@@ -651,9 +683,10 @@ The block does not provide the following:
   ``A_BIST_CLK`` and the BIST address, data and controls at 0), and there is
   no BIST controller. The cosine table can be written and read over APB, and
   the view and band SRAMs are reached only through a reconstruction.
-- Protection of the SRAMs during shift. Their enables come from scan
-  flip-flops and are not gated by ``test_mode``, so shifting can write the
-  SRAMs at random. Load the cosine table again after every scan test.
+- A test of the SRAMs through the scan chains. With ``test_mode`` at 1 the
+  SRAMs neither read nor write, so the chains see nothing of their arrays,
+  and the paths from the request registers into the macros are not tested by
+  scan patterns.
 
 What was not checked
 --------------------
@@ -671,8 +704,8 @@ The sign-off passed at both levels, but it leaves these items open.
   check density. Fill over the block and its density check are left to the
   SoC.
 - Design rules inside the macros and across their edges. The top's design rule
-  run (r30) reads each partition and the kit's SRAMs as black boxes, and each
-  partition's run (r29) reads its four SRAMs the same way. The SRAMs were
+  run (r32) reads each partition and the kit's SRAMs as black boxes, and each
+  partition's run (r31) reads its four SRAMs the same way. The SRAMs were
   therefore checked by no run, and neither were the top's shapes against the
   partitions' own shapes near their edges. The delivered GDS contains the
   partitions and the SRAMs in full.
@@ -684,10 +717,10 @@ The sign-off passed at both levels, but it leaves these items open.
   which bounds the exposure.
 - Layout versus schematic inside the macros. The top's run reads the
   partitions and the SRAMs as black boxes and compares them at their edges.
-  Each partition passed its own comparison (r29) with its SRAMs as black boxes,
+  Each partition passed its own comparison (r31) with its SRAMs as black boxes,
   so the inside of the kit's SRAMs was not compared.
 - Timing across the partition boundary. The sign-off times the top with the
   partition's Liberty views. The project's flat timing check, which times the
   paths between the top and the partitions on both netlists and extractions,
   passed on this layout with at least 1.33 ns of setup and 0.16 ns of hold
-  slack (run r30).
+  slack (run r32).

@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Version 1.2 holds every SRAM of Rata-BP idle in test mode, so a scan test no
+longer writes the SRAMs at random and the cosine table survives it. Each SRAM
+wrapper now drives the macro's memory enable as ``request_men & ~test_mode``.
+The change was made as a functional ECO on the routed layouts of release 1.1:
+one ``sg13g2_nor2b_1`` beside the ``A_MEN`` pin of each of the 21 SRAMs, four
+in each partition and five at the top, with no port, pin, chain or clock
+changed and every placed cell of 1.1 left where it was. It is built from
+commit a4a6d8c, where one ``make signoff`` from a fresh clone rebuilt the 1.1
+layouts (both final DEF files equal to those of runs r29 and r30), applied the
+ECO at both levels and gave SIGNOFF PASS on the sign-off configurations of the
+change with every project check passing, and ``make release`` then gave
+SIGNOFF PASS on them on the same build (runs r31 and r32, record "Closure of
+release 1.2").
+
+What changed
+~~~~~~~~~~~~
+
+- The SRAMs are idle while ``test_mode`` is 1. Neither shift nor capture can
+  start an access, so the SRAMs keep their contents through a scan test and
+  draw no access current on the shift clocks. The test controller must leave
+  test mode with ``scan_en`` first, then ``test_mode`` with ``clk`` stopped
+  low under ``rst_n``, as the interface document (section "Test") and the
+  integration notes give. The cosine table no longer needs loading after a
+  scan test.
+- While ``test_mode`` is 1, a ``COS`` write completes with OKAY and has no
+  effect, and a ``COS`` read completes with OKAY and undefined data. Both are
+  now specified.
+- The RTL, testbench and flow of release 1.1 are unchanged. The RTL and
+  testbench change is ``eco/sram_idle.patch``, which ``make eco-rtl`` applies
+  to a copy, and ``flow/sram_idle.tcl`` makes the change on each level's
+  routed 1.1 database before fill (``runs/sram_idle.rst``).
+- New checks: ``make check-retention`` fills all 21 SRAMs of the final
+  netlists, runs a scan test through the eight chains and compares every word
+  (release 1.1's netlists, its bad input, lose 9,924 of 10,496 words), and
+  ``make check-start`` holds the rebuilt 1.1 layouts to their signed-off
+  checksums. The testbench's ``core_reset`` run writes a second cosine table
+  in test mode and must still reconstruct band 32 with the first, and it
+  fails under the planted fault that removes the table's gate.
+- The hand-off package is built from the 1.2 layouts.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r29, r30)
+     - 1.2 (r31, r32)
+   * - SRAM words changed by a scan test (``make check-retention``)
+     - 9,924 of 10,496
+     - 0
+   * - setup, sign-off, partition and top (ns)
+     - +0.654, +0.612
+     - +0.655, +0.612
+   * - hold, sign-off, partition and top (ns)
+     - +0.095, +0.126
+     - +0.095, +0.126
+   * - cells added, nets rerouted, partition and top
+     - none
+     - 4 and 11, 5 and 62
+   * - placed cells
+     - 87,974
+     - 87,995
+   * - hold buffers, partition and top (share of cell area)
+     - 0.22%, 0.93%
+     - 0.22%, 0.93%
+   * - ``clk`` and ``apb_pclk`` mean insertion at the top, slow (ns)
+     - 2.048, 2.057
+     - 2.048, 2.057
+   * - power on the workload, partition and top (mW)
+     - 49.78, 261.11
+     - 49.78, 261.12
+   * - static IR drop, partition and top
+     - 0.11%, 0.15%
+     - 0.11%, 0.15%
+   * - timed endpoints in mode ``shift``, partition and top
+     - 10,810, 25,635
+     - 10,506, 25,288
+
+In mode ``shift`` sign-off no longer times the SRAMs' input pins, because
+their setup and hold checks apply only with ``A_MEN`` high and the case
+analysis on ``test_mode`` now holds it low. The outline, floorplan, pins,
+clock trees and utilisation are those of 1.1.
+
+To rebuild release 1.1, check out its commit b01f665 (tag ``v1.1``), and for
+release 1.0 its commit 0d96724 (tag ``v1.0``), and run ``make signoff`` with
+an empty ``build/``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``LANES`` = 4 is not supported at the top. Only ``LANES`` = 8 is built and
+  signed off.
+- The flow's own timer reads slack 10 to 160 ps below sign-off's, and its
+  extraction gives 3.5% more total wire capacitance than sign-off's, which
+  the views check does not see.
+- The outline is 2.08:1, which the project's target check accepts as 2:1
+  within 5%.
+- No test patterns and no memory test are provided. The SRAMs' BIST pins are
+  tied inactive, and with the SRAMs idle in test mode the paths from the
+  request registers into the macros are not tested by scan.
+- The top's equivalence proof holds ``test_mode`` at 0, so it compares the
+  top's five gates as buffers; the retention check and the testbench show
+  them. Only the cosine table's gate is seen by the RTL testbench.
+- Not checked by any run: electromigration, dynamic IR drop, crosstalk, metal
+  density and fill, the design rules inside the kit's SRAMs, and the static
+  drop of the top's straps fed only from their ends.
+- The surviving mutants of the testbench are answered by argument, not proof,
+  and sign-off's comparison of the final netlist with the RTL rests 109
+  resampler points on 20,000 random cycles.
+
 Version 1.1
 -----------
 

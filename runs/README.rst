@@ -421,3 +421,25 @@ on the working tree just before that commit.
      - 0
      - 604,193
      - `closure of release 1.1 <closure_1_1.rst>`_
+   * - r31
+     - partition
+     - a4a6d8c
+     - ECO on r29, GDS
+     - +0.495
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 271,108
+     - `SRAMs idle in test mode <sram_idle.rst>`_, `closure of release 1.2 <closure_1_2.rst>`_
+   * - r32
+     - top
+     - a4a6d8c
+     - ECO on r30, GDS
+     - +0.601
+     - 0
+     - +0.104
+     - n/a
+     - 0
+     - 604,239
+     - `SRAMs idle in test mode <sram_idle.rst>`_, `closure of release 1.2 <closure_1_2.rst>`_

@@ -12,6 +12,19 @@ bp_partition,setup_slack_ns,0.654458
 bp_partition,synth_cells,11333
 bp_partition,timed_endpoints,10810
 bp_partition,wire_length_um,776212
+bp_partition_sram_idle,bench_updates_per_cycle,28.77
+bp_partition_sram_idle,cell_area_um2,271108
+bp_partition_sram_idle,core_area_um2,1.04404e+06
+bp_partition_sram_idle,die_area_um2,1.0624e+06
+bp_partition_sram_idle,excepted_endpoints,0
+bp_partition_sram_idle,exceptions,4
+bp_partition_sram_idle,hold_slack_ns,0.0951
+bp_partition_sram_idle,period_ns,8
+bp_partition_sram_idle,power_mw,49.7795
+bp_partition_sram_idle,setup_slack_ns,0.654707
+bp_partition_sram_idle,synth_cells,11371
+bp_partition_sram_idle,timed_endpoints,10506
+bp_partition_sram_idle,wire_length_um,776665
 rata_bp,bench_updates_per_cycle,28.77
 rata_bp,cell_area_um2,604193
 rata_bp,core_area_um2,1.63142e+06
@@ -26,3 +39,17 @@ rata_bp,setup_slack_ns,0.612445
 rata_bp,synth_cells,24181
 rata_bp,timed_endpoints,25635
 rata_bp,wire_length_um,2.78751e+06
+rata_bp_sram_idle,bench_updates_per_cycle,28.77
+rata_bp_sram_idle,cell_area_um2,604239
+rata_bp_sram_idle,core_area_um2,1.63142e+06
+rata_bp_sram_idle,die_area_um2,6.13767e+06
+rata_bp_sram_idle,excepted_endpoints,346
+rata_bp_sram_idle,exceptions,12
+rata_bp_sram_idle,hold_slack_ns,0.12646
+rata_bp_sram_idle,max_delays_ns,8
+rata_bp_sram_idle,period_ns,8
+rata_bp_sram_idle,power_mw,261.121
+rata_bp_sram_idle,setup_slack_ns,0.612424
+rata_bp_sram_idle,synth_cells,24181
+rata_bp_sram_idle,timed_endpoints,25288
+rata_bp_sram_idle,wire_length_um,2.78861e+06
