@@ -89,9 +89,12 @@ their setup and hold checks apply only with ``A_MEN`` high and the case
 analysis on ``test_mode`` now holds it low. The outline, floorplan, pins,
 clock trees and utilisation are those of 1.1.
 
-To rebuild release 1.1, check out its commit b01f665 (tag ``v1.1``), and for
-release 1.0 its commit 0d96724 (tag ``v1.0``), and run ``make signoff`` with
-an empty ``build/``.
+To rebuild release 1.2, check out its commit a4a6d8c (tag ``v1.2``) and run
+``make signoff SIGNOFF_FLAGS=--record`` and then ``make release`` with an
+empty ``build/``. Release 1.1 is rebuilt from its commit b01f665 (tag
+``v1.1``) with ``make signoff SIGNOFF_FLAGS=--record``, and release 1.0 from
+its commit 0d96724 (tag ``v1.0``) with ``make signoff``. The README gives the
+reasons for the flag.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -141,6 +141,46 @@ and fast (-0.072 and -0.046 ns) and shift hold fast (-0.034 ns). The mean
 insertion delays agree within 0.019 ns. Their causes are read from the paths
 in ``wire_rc.rst``, section "Flow against sign-off".
 
+Releases 1.1 and 1.0 from their own commits
+-------------------------------------------
+
+After the 1.2 runs, fresh clones of commits b01f665 (tag ``v1.1``) and 0d96724
+(tag ``v1.0``), each with an empty build folder, were built with ``make
+THREADS=8`` and then signed off with ``make signoff THREADS=8``, one after the
+other. These clones had no locked limits folder beside them, so sign-off's
+``lock`` check was N/A in these four runs alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ``make`` (s)
+     - Final DEF, partition and top
+     - ``make signoff`` (s)
+     - Verdicts
+   * - b01f665 (1.1)
+     - 294
+     - dbb10aa5..., 6b69de73..., those of r29 and r30
+     - 2,279
+     - FAIL bp_partition: 28 passed, failed ``record``; FAIL rata_bp: 29
+       passed, failed ``levels``
+   * - 0d96724 (1.0)
+     - 300
+     - 66a77b0c9d4c61f78de479bb50c4f054, f289072176e2c2a1a03c174a06d48739
+     - 2,353
+     - PASS bp_partition: 29 passed; PASS rata_bp: 30 passed
+
+Commit b01f665 failed only on figures. Its ``runs/signoff.csv`` still holds
+release 1.0's figures, which the commit after it renewed, so the partition's
+``record`` check compared its setup slack, +0.65446 ns, with release 1.0's
++0.48622 ns (allowed within 0.16 ns), and the top's ``levels`` check failed
+because the partition's report said FAIL. Every other check of both levels
+and every project check passed. Release 1.1's own closure run was made with
+``SIGNOFF_FLAGS=--record`` (``closure_1_1.rst``), and the README now gives that
+command for rebuilding it. Release 1.0's checksums were not written down when
+it was released, so the two above were not compared with anything. Both of
+its levels passed sign-off from its commit.
+
 Check lines of both runs
 ------------------------
 
