@@ -40,26 +40,28 @@ EQUIV_CLOCKS_bp_partition = clk
 EQUIV_CLOCKS_rata_bp = clk apb_pclk
 
 # The top has two clocks and its registers settle only after the reset
-# synchronisers have run, so it is compared from reset with test_mode at 0.
+# synchronisers have run, so it is compared from reset. test_mode is left
+# free at both levels, so that the proof covers the test-mode gates of the
+# SRAM enables.
 EQUIV_CONSTANTS_bp_partition = scan_en: 0
-EQUIV_CONSTANTS_rata_bp = scan_en: 0, test_mode: 0
+EQUIV_CONSTANTS_rata_bp = scan_en: 0
 # The top's chain segments drive the partitions' scan inputs in the layout, and
 # the top's scan ports do in the RTL. With scan_en at 0 they reach only
 # deselected scan data pins, so both designs tie them to 0.
 EQUIV_TIE_rata_bp = partition_scan_inputs
 EQUIV_EXTRA_rata_bp = "control_rule: off" "reset: {rst_n: 0, apb_presetn: 0}" "reset_cycles: 4"
 
-define check-equivalence
-	rm -rf $(EQUIV_ROOT)/$(1)/equiv
-	mkdir -p $(EQUIV_ROOT)/$(1)/equiv/in
+define equivalence-job
+	rm -rf $(EQUIV_ROOT)/$(1)/$(3)
+	mkdir -p $(EQUIV_ROOT)/$(1)/$(3)/in
 	$(SYNTH) ref --top $(call level_of,$(1)) $(addprefix --lib ,$(realpath $(SYNTH_LIBS_$(1)))) \
 	    $(addprefix --blackbox ,$(BLACKBOXES_$(1))) $(addprefix -D,$(DEFINES_$(1))) \
-	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/equiv/in/ref.found \
-	    -o $(EQUIV_ROOT)/$(1)/equiv/in/ref.v $(RTL_$(1))
-	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/equiv/in/net.v \
+	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/$(3)/in/ref.found \
+	    -o $(EQUIV_ROOT)/$(1)/$(3)/in/ref.v $(RTL_$(1))
+	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/$(3)/in/net.v \
 	    --top $(call level_of,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level_of,$(1))),--tie-partition-scan-inputs)
-	$(if $(EQUIV_TIE_$(call level_of,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/equiv/in/ref.v --tie-partition-scan-inputs)
-	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
+	$(if $(EQUIV_TIE_$(call level_of,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/$(3)/in/ref.v --tie-partition-scan-inputs)
+	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -68,7 +70,7 @@ define check-equivalence
 	    "verilog_design2_top: '$(call level_of,$(1))'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SYNTH_LIBS_$(1))),'$(lib)'))]" \
 	    "mode: replace" \
-	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(1)/equiv/in/ref.found && echo dont_care || echo free)" \
+	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_ROOT)/$(1)/$(3)/in/ref.found && echo dont_care || echo free)" \
 	    "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$(call level_of,$(1))))]" \
 	    "constants: {$(EQUIV_CONSTANTS_$(call level_of,$(1)))}" \
@@ -78,8 +80,25 @@ define check-equivalence
 	    "report_json: report.json" \
 	    "log_file: equiv.log" \
 	    $(EQUIV_EXTRA_$(call level_of,$(1))) \
-	    > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
+	    > $(EQUIV_ROOT)/$(1)/$(3)/job.yaml
+endef
+
+# Equivalence of netlist $(2) of build folder $(1) with its RTL
+define check-equivalence
+	$(call equivalence-job,$(1),$(2),equiv)
 	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
+endef
+
+# The same proof on a netlist $(2) that must differ from the RTL of build
+# folder $(1): it passes only on the checker's verdict of a difference (exit 1),
+# never on a run that ends without an answer.
+define check-equivalence-differs
+	$(call equivalence-job,$(1),$(2),equiv_bad)
+	cd $(EQUIV_ROOT)/$(1)/equiv_bad && status=0 && { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; }; \
+	grep -h 'Verdict' equiv.log | tail -n 1; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' equiv.log; then \
+	    echo "$(1): $(2) differs from the RTL, as it must"; \
+	else echo "$(1): FAIL, $(2) was not found to differ (exit $$status)"; exit 1; fi
 endef
 
 # Simulation of a file list, for the project's own checks
