@@ -135,6 +135,12 @@ SYNTH_LIBS_rata_bp_$(ECO) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_
 # Everything that the configurations of release 1.2 read
 eco: eco-rtl eco-part eco-top $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth.v)
 
+# The 133 MHz grade
+# Its configurations judge the layouts of release 1.2 at 7.5 ns, on the same
+# build files as the 125 MHz ones.
+GRADE = 133
+GRADE_LEVELS = $(addsuffix _$(GRADE),$(LEVELS))
+
 # Synthesis
 synth-part: $(BUILD)/bp_partition/synth.v
 synth-top: $(BUILD)/rata_bp/synth.v
@@ -182,9 +188,12 @@ EQUIV_ROOT = $(realpath $(BUILD))
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQUIV_STAGE).v $(BUILD)/%/synth.v
 	$(call check-equivalence,$*,$(BUILD)/$*/$(EQUIV_STAGE).v)
 
-# The changed layouts are compared with the patched RTL.
+# The changed layouts are compared with the patched RTL, with test_mode free.
+# The released layout before the change must differ from the patched RTL
+# first, at the SRAM enables, or the proof would not cover the change.
 .PHONY: $(addprefix equiv-,$(ECO_LEVELS))
-$(addprefix equiv-,$(ECO_LEVELS)): equiv-%: $(BUILD)/%/final.v $(BUILD)/%/synth.v
+$(addprefix equiv-,$(ECO_LEVELS)): equiv-%: $(BUILD)/%/final.v $(BUILD)/%/synth.v $(BUILD)/$$(call level_of,$$*)/final.v
+	$(call check-equivalence-differs,$*,$(BUILD)/$(call level_of,$*)/final.v)
 	$(call check-equivalence,$*,$(BUILD)/$*/final.v)
 
 # Testbench on the RTL
@@ -193,7 +202,7 @@ bench:
 
 # Sign-off configurations
 validate:
-	$(foreach config,$(LEVELS) $(ECO_LEVELS),signoff validate signoff/$(config).toml &&) true
+	$(foreach config,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),signoff validate signoff/$(config).toml &&) true
 
 
 # Project checks beside sign-off
@@ -209,10 +218,10 @@ FOUR_STATE_RUN = python3 scripts/four_state_check.py --simulator '$(SIM_BENCH)'
 expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; else echo "$(2): the bad input was rejected"; fi
 
 .PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model check-start \
-    check-retention
+    check-retention check-grade check-bench-grade
 
 checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
-    check-handoff check-retention
+    check-handoff check-retention $(if $(CHECKED),check-grade)
 
 # SRAM retention through scan test
 # Release 1.1 lets scan shift and capture write every SRAM, so its netlists
@@ -274,6 +283,44 @@ check-targets: $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def \
 	    --top-report $(SIGNOFF_DIR)/rata_bp$(CHECKED)/report.json --part-report $(SIGNOFF_DIR)/bp_partition$(CHECKED)/report.json \
 	    --top-clocks $(TOP_DIR)/reports/8_final_figures.txt --part-clocks $(PART_DIR)/reports/8_final_figures.txt
 
+# Checks of the 133 MHz grade on the layouts of release 1.2
+# Flat timing at 7.5 ns across every partition edge, the partition's budgets
+# derived again from it, which must equal the committed derivation and the
+# grade's constraints, and the targets that read the grade's sign-off runs
+# (power and static IR drop). The other targets do not depend on the grade,
+# and the insertion delay is held to a third of the period, as at 125 MHz.
+# The 125 MHz constraints serve as the bad budgets.
+GRADE_FLAT_ENV = $(FLAT_ENV) SDC_FUNC=constraints/rata_bp_$(GRADE).func.sdc TOP_NETLIST=$(TOP_DIR)/final.v \
+    PART_NETLIST=$(PART_DIR)/final.v TOP_SPEF=$(TOP_DIR)/8_final.spef PART_SPEF=$(PART_DIR)/8_final.spef
+check-grade: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def \
+    $(PART_DIR)/reports/8_final_figures.txt $(TOP_DIR)/reports/8_final_figures.txt check-bench-grade
+	$(GRADE_FLAT_ENV) REPORT=$(TOP_DIR)/reports/flat_timing_$(GRADE).txt $(PNR_RUN) scripts/flat_timing.tcl
+	$(GRADE_FLAT_ENV) REPORT=$(TOP_DIR)/reports/port_budgets_$(GRADE).txt $(PNR_RUN) scripts/port_budgets.tcl
+	@$(call expect_fail,diff -q tests/checks/port_budgets_bad.txt $(TOP_DIR)/reports/port_budgets_$(GRADE).txt,check-grade)
+	diff runs/port_budgets_$(GRADE).txt $(TOP_DIR)/reports/port_budgets_$(GRADE).txt
+	@$(call expect_fail,python3 scripts/check_budgets.py --report $(TOP_DIR)/reports/port_budgets_$(GRADE).txt \
+	    --sdc constraints/bp_partition.func.sdc,check-grade)
+	python3 scripts/check_budgets.py --report $(TOP_DIR)/reports/port_budgets_$(GRADE).txt \
+	    --sdc constraints/bp_partition_$(GRADE).func.sdc
+	python3 scripts/check_targets.py --top-def $(TOP_DIR)/8_final.def --part-def $(PART_DIR)/8_final.def $(TARGET_LEFS) \
+	    --top-report $(SIGNOFF_DIR)/rata_bp_$(GRADE)/report.json --part-report $(SIGNOFF_DIR)/bp_partition_$(GRADE)/report.json \
+	    --top-clocks $(TOP_DIR)/reports/8_final_figures.txt --part-clocks $(PART_DIR)/reports/8_final_figures.txt \
+	    --max-insertion 2.5
+
+# The testbench at 7.5 ns in the project's simulator
+# It stands in for sign-off's runs of the core_reset run at this grade, whose
+# simulator loses a falling edge of clk in it (runs/closure_1_3.rst). The
+# planted fault of release 1.2 must fail first.
+BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp_$(GRADE).json
+check-bench-grade: $(ECO_SRC)/patched $(PART_DIR)/synth.v $(TOP_DIR)/synth.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
+	@$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch tests/faults/sram_idle_cos_gate.patch \
+	    --work $(CHECKS_DIR)/bench_$(GRADE)_fault,check-bench-grade)
+	$(BENCH_RUN) --work $(CHECKS_DIR)/bench_$(GRADE)_rtl
+	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v \
+	    --work $(CHECKS_DIR)/bench_$(GRADE)_synth
+	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	    --work $(CHECKS_DIR)/bench_$(GRADE)_final
+
 # Continuous integration and sign-off
 # A failing check of the project's own passes the run only while signoff/pending
 # names its key.
@@ -293,6 +340,9 @@ ci:
 	$(MAKE) eco-rtl
 	signoff run signoff/bp_partition_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(ECO)_function
 	signoff run signoff/rata_bp_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(ECO)_function
+	@echo "ci: lock, design and testbench of the 133 MHz grade"
+	signoff run signoff/bp_partition_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(GRADE)_function
+	signoff run signoff/rata_bp_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(GRADE)_function
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
@@ -310,16 +360,16 @@ ci:
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
 	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS))
 	@echo "ci: the project's own checks"
-	$(MAKE) check-scan check-four-state check-flat-timing check-handoff check-retention
+	$(MAKE) check-scan check-four-state check-flat-timing check-handoff check-retention check-bench-grade
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the run. The top
-# reads the partition's report, so the partition always runs first. The
-# configurations of release 1.2 are judged; give SIGNED="bp_partition rata_bp"
-# CHECKED= to judge the 1.1 layouts instead.
+# reads the partition's report of its grade, so the partition always runs
+# first. Both grades of release 1.3 are judged on the layouts of release 1.2;
+# give SIGNED="bp_partition rata_bp" CHECKED= to judge the 1.1 layouts instead.
 SIGNOFF_FLAGS ?=
-SIGNED ?= $(ECO_LEVELS)
+SIGNED ?= $(ECO_LEVELS) $(GRADE_LEVELS)
 
 signoff: finish-part finish-top eco
 	status=0; \
@@ -344,8 +394,11 @@ $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SI
 	    --flow-signoff-wires $(BUILD)/$*/reports/8_final_signoff_wires.txt --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
 
 # Release bars at both levels, on the build that make signoff judged
+# Every configuration runs, and the target fails if any of them does.
 release: finish-part finish-top eco
-	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) &&) true
+	status=0; \
+	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) || status=1;) \
+	exit $$status
 
 # Pictures for the documents
 # The README's pictures are made here from the routed layouts and committed.
@@ -386,9 +439,9 @@ HANDOFF_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/$(1)$(CHECKED)/views/$(1
 HANDOFF_VIEWS = $(call view_files,$(1)$(CHECKED)) $(call HANDOFF_SPEFS,$(1))
 HANDOFF_COPIED = $(BUILD)/$(1)$(CHECKED)/final.gds $(BUILD)/$(1)$(CHECKED)/final.v $(call HANDOFF_VIEWS,$(1))
 HANDOFF_LEVEL = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(notdir $(call HANDOFF_VIEWS,$(1))))
-HANDOFF_SDCS = $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(HANDOFF_DIR)/$(1)/$(1).shift.sdc
+HANDOFF_SDCS = $(foreach name,$(1) $(1)_$(GRADE),$(HANDOFF_DIR)/$(1)/$(name).func.sdc $(HANDOFF_DIR)/$(1)/$(name).shift.sdc)
 HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(call FINISH_COMMON,$(1)$(CHECKED)) $(BUILD)/$(1)$(CHECKED)/8_final.odb \
-    $(call HANDOFF_SPEFS,$(1))
+    $(call HANDOFF_SPEFS,$(1)) constraints/$(1)_$(GRADE).func.sdc
 HANDOFF_TOOLS = scripts/setup_kit.py scripts/check_cells.py
 HANDOFF_FILES = $(HANDOFF_DIR)/README.rst $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOOLS)) \
     $(foreach level,$(LEVELS),$(call HANDOFF_LEVEL,$(level)) $(call HANDOFF_SDCS,$(level)))
@@ -414,6 +467,10 @@ $(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5: $(call HANDOFF_SDC_INPUTS,$(1)) FORCE
 $(call HANDOFF_SDCS,$(1)) &: $(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5
 	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_func,flow/handoff_sdc.tcl,MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc)
 	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_shift,flow/handoff_sdc.tcl,MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).shift.sdc)
+	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_func_$(GRADE),flow/handoff_sdc.tcl,MODE=func \
+	    HANDOFF_SOURCE=constraints/$(1)_$(GRADE).func.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(GRADE).func.sdc)
+	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_shift_$(GRADE),flow/handoff_sdc.tcl,MODE=shift \
+	    HANDOFF_SOURCE=constraints/$(1).shift.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(GRADE).shift.sdc)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
@@ -451,9 +508,9 @@ HANDOFF_BAD_VIEW = $(CHECKS_DIR)/handoff_bad_view/rata_bp_slow.lib
 
 check-handoff: handoff
 	@mkdir -p $(CHECKS_DIR)
-	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --mode func --sdc tests/checks/handoff_bad.func.sdc \
+	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --grade 125 --mode func --sdc tests/checks/handoff_bad.func.sdc \
 	    --work $(CHECKS_DIR)/handoff_bad,check-handoff)
-	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --mode func --sdc tests/checks/handoff_bad_pin.func.sdc \
+	@$(call expect_fail,$(HANDOFF_CHECK) --only sdc --level bp_partition --grade 125 --mode func --sdc tests/checks/handoff_bad_pin.func.sdc \
 	    --work $(CHECKS_DIR)/handoff_bad_pin,check-handoff)
 	$(HANDOFF_CHECK) --level rata_bp --corner slow --platform-rc $(PLATFORM_DIR)/setRC.tcl --write-view $(HANDOFF_BAD_VIEW) \
 	    --work $(CHECKS_DIR)/handoff_bad_view

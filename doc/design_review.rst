@@ -5,8 +5,9 @@ The plan was checked against concrete cases before any RTL was written. Each
 row gives a case that fails on the unreviewed plan, how serious it is, what the
 design does about it, and the test or run that shows the fix. The first eight
 rows come from the review of the architecture plan, the next four from a second
-reading of the plan and the requirements, and rows E1 to E3 from the review of
-the change of release 1.2, which holds every SRAM idle in test mode.
+reading of the plan and the requirements, rows E1 to E3 from the review of
+the change of release 1.2, which holds every SRAM idle in test mode, and rows
+G1 to G3 from the review of the 133 MHz speed grade of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,38 @@ the change of release 1.2, which holds every SRAM idle in test mode.
        The change gates the memory enables only, so no read path changes.
      - the interface document's table (section Test); ``core_reset`` checks
        the write's lack of effect and reads nothing in test mode
+   * - G1
+     - The top's band bank read spends 6.77 ns in the macro, and the macro is
+       clocked 0.24 ns after its capture registers, which already stand at its
+       pins. With +0.612 ns at 8 ns (run r32) zero slack falls at 7.39 ns, so
+       a 7.2 ns grade fails the read by 0.19 ns, and resizing or buffering
+       cannot help on a frozen clock tree.
+     - medium
+     - The specification gives 7.39 ns as the floor of this layout and about
+       0.11 ns (1.5% of the period) as the margin that limits the 133 MHz
+       grade. A failing band bank read goes to a new implementation, not to an
+       ECO.
+     - sign-off's slack of ``rata_bp_133``, with the band bank read among the
+       five worst paths in the run record of release 1.3
+   * - G2
+     - A timing ECO of ten cells in the partition adder would be judged by
+       ``bp_partition_sram_idle``, whose files name the 1.2 layout, whose
+       frozen table starts from 1.1 and whose goals allow five cells added,
+       while the top's 1.2 configuration reads the 1.2 partition's views.
+     - medium
+     - An ECO makes release 1.3 at both grades, with a 125 MHz and a 133 MHz
+       ECO configuration at each level. The 1.2 configurations stay with the
+       1.2 layout. No ECO was needed, because sign-off found no failing path
+       at 7.5 ns.
+     - whole sign-off runs of ``bp_partition_133`` and ``rata_bp_133`` on the
+       1.2 layouts, and of both 1.2 configurations, in the release's clean
+       build
+   * - G3
+     - The partition's worst path reads +0.495 ns in the flow's timer and
+       +0.655 ns in sign-off at 8 ns, so at 7.5 ns the flow would see
+       -0.005 ns and resize an adder that sign-off passes with +0.155 ns.
+     - low
+     - An ECO takes its path list from ``signoff run --only slack`` of the
+       133 MHz configuration and repairs nothing else.
+     - the run record of release 1.3, which lists sign-off's failing paths at
+       7.5 ns before any ECO: there were none

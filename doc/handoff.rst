@@ -9,8 +9,10 @@ constraints. You need only the ``rata_bp`` folder to place and time the block
 as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
-``make handoff`` writes the package to ``build/handoff/`` from the final
-layouts of release 1.2, in which every SRAM is idle in test mode, and copies this document into it as ``README.rst``. It builds
+``make handoff`` writes the package of release 1.3 to ``build/handoff/`` from
+the final layouts of release 1.2, in which every SRAM is idle in test mode,
+and copies this document into it as ``README.rst``. The layouts and views
+serve both speed grades, 125 MHz and 133 MHz, and only the constraints differ. It builds
 whatever is out of date first. The table names the target that writes each
 file, and ``LEVEL`` stands for ``bp_partition`` or ``rata_bp``.
 
@@ -45,7 +47,11 @@ Contents
      - extracted parasitics of each corner
      - ``views-part``, ``views-top``
    * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
-     - stand-alone constraints of the functional and the scan shift mode
+     - stand-alone constraints of the functional and the scan shift mode,
+       125 MHz grade
+     - ``handoff``
+   * - ``LEVEL/LEVEL_133.func.sdc``, ``LEVEL/LEVEL_133.shift.sdc``
+     - the same for the 133 MHz grade
      - ``handoff``
    * - ``scripts/setup_kit.py``
      - writes the restricted cell views from the approved cell list
@@ -116,12 +122,22 @@ each file names its source.
    * - Mode
      - Clocks
      - Test controls
-   * - ``func``
+   * - ``func``, 125 MHz grade
      - ``clk`` at 8.0 ns, and at the top ``apb_pclk`` at 20.0 ns
      - ``scan_en`` and ``test_mode`` held at 0
-   * - ``shift``
+   * - ``func``, 133 MHz grade
+     - ``clk`` at 7.5 ns, and at the top ``apb_pclk`` at 20.0 ns
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``shift``, both grades
      - one 40 ns tester clock ``clk``, at the top on both clock ports
      - ``scan_en`` and ``test_mode`` held at 1
+
+The external delays of the top are the same in ns in both grades, and so are
+the partition's in mode ``shift``. The partition's functional budgets of the
+133 MHz grade are derived from flat timing at 7.5 ns and differ from the
+125 MHz ones (integration notes, section "Port budgets"). The two shift files
+of a level are written from one working file and differ only in their first
+line.
 
 Every input is driven by the kit cell ``sg13g2_buf_4`` through
 ``set_driving_cell``, so you must read the cell Liberty of the corner before

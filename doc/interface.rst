@@ -1,9 +1,9 @@
 Rata-BP interface
 =================
 
-Rata-BP has one clock for its datapath (``clk``, 125 MHz), one for its register
-port (``apb_pclk``, 50 MHz, asynchronous to ``clk``), and an active-low reset
-for each. Projections arrive on a 128-bit AXI4-Stream, pixels leave on a 64-bit
+Rata-BP has one clock for its datapath (``clk``, 125 MHz, or 133.33 MHz in the
+133 MHz speed grade), one for its register port (``apb_pclk``, 50 MHz,
+asynchronous to ``clk``), and an active-low reset for each. Projections arrive on a 128-bit AXI4-Stream, pixels leave on a 64-bit
 AXI4-Stream, and software controls the block through 32-bit APB3 registers.
 All stream signals are sampled on the rising edge of ``clk`` and all APB
 signals on the rising edge of ``apb_pclk``.
@@ -25,7 +25,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - core clock, 8 ns in functional mode
+     - core clock, 8 ns in functional mode (7.5 ns in the 133 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -113,6 +113,62 @@ Top-level ports
      - out
      - 8
      - scan chain outputs
+
+Port timing
+-----------
+
+The block is signed off in two speed grades on one layout. They differ only
+in the period of ``clk``, and every external delay keeps its value in ns,
+because the neighbouring blocks are the same silicon whatever the grade. The
+block's own window at a port is the period less the external delay, so it
+shrinks by the whole 0.5 ns in the faster grade. Each budget counts from the
+mean clock arrival of the block's registers, and every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 18 18
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Window, 125 MHz (8 ns)
+     - Window, 133 MHz (7.5 ns)
+   * - ``s_axis_proj_tdata``, ``s_axis_proj_tvalid``, ``s_axis_proj_tlast``
+       in, ``s_axis_proj_tready`` out
+     - ``clk``
+     - 5.2 ns
+     - 2.8 ns
+     - 2.3 ns
+   * - ``m_axis_pix_tready`` in, ``m_axis_pix_tdata``, ``m_axis_pix_tvalid``,
+       ``m_axis_pix_tlast`` out
+     - ``clk``
+     - 3.6 ns
+     - 4.4 ns
+     - 3.9 ns
+   * - APB inputs and outputs
+     - ``apb_pclk``
+     - 8.0 ns
+     - 12.0 ns
+     - 12.0 ns
+   * - ``scan_en``, ``test_mode`` in functional mode
+     - ``clk``
+     - 5.2 ns
+     - 2.8 ns
+     - 2.3 ns
+   * - ``rst_n``, ``apb_presetn``
+     - none
+     - pin to synchroniser at most one core period
+     - 8.0 ns
+     - 7.5 ns
+   * - every port in mode ``shift``
+     - 40 ns tester clock
+     - 12 ns
+     - 28 ns
+     - 28 ns
+
+Paths between ``clk`` and ``apb_pclk`` are bounded by one core period, 8.0 ns
+or 7.5 ns, and their hold checks are dropped. ``scan_in`` and ``scan_out`` are
+timed in mode ``shift`` only.
 
 Operation
 ---------
@@ -379,6 +435,49 @@ Partition ports
 
 ``bp_partition`` is only used inside ``rata_bp``; this section is the contract
 between the two levels. All inputs are captured on the rising edge of ``clk``.
+The port budgets of each grade are the time allowed outside the partition,
+counted from the partition's mean clock arrival. The 133 MHz budgets are
+derived from flat timing of the top at 7.5 ns (specification, Speed grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Direction
+     - 125 MHz
+     - 133 MHz
+     - Mode ``shift``
+   * - ``idx_*``
+     - in
+     - 4.0 ns
+     - 3.4 ns
+     - 12 ns
+   * - ``ld_*``
+     - in
+     - 4.0 ns
+     - 4.4 ns
+     - 12 ns
+   * - ``psum_in_*``, ``tag_in_*``
+     - in
+     - 3.5 ns
+     - 2.4 ns
+     - 12 ns
+   * - ``psum_out_*``, ``tag_out_*``
+     - out
+     - 5.5 ns
+     - 4.8 ns
+     - 12 ns
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 4.0 ns
+     - 4.0 ns
+     - 12 ns
+   * - ``scan_out``
+     - out
+     - 4.0 ns
+     - 4.0 ns
+     - 12 ns
 
 .. list-table::
    :header-rows: 1

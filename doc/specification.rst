@@ -381,6 +381,101 @@ of 8 ns:
      - 12 ns
      - the tester's budget
 
+Speed grades
+------------
+
+The block is offered at 125 MHz and, for SoCs with DDR3-1066 memory, at
+133.33 MHz, a quarter of that memory's 533.33 MHz controller clock. Both grades
+are signed off on one layout of each level, so they ship from the same masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 125 MHz grade
+     - 133 MHz grade
+   * - ``clk``, mode ``func``
+     - 8.0 ns
+     - 7.5 ns
+   * - ``apb_pclk``, mode ``func``, asynchronous
+     - 20.0 ns
+     - 20.0 ns
+   * - both clock ports, mode ``shift``
+     - 40.0 ns
+     - 40.0 ns
+
+Uncertainty, derates, corners and every other target are the same in both
+grades. The external delays keep their values in ns (projection stream 5.2 ns,
+pixel stream 3.6 ns, test ports 5.2 ns, APB 8 ns against ``apb_pclk`` and 12 ns
+in mode ``shift``), because the neighbouring blocks are the same silicon and
+their launch and capture times do not shrink with the period. The block's own
+windows therefore lose the whole 0.5 ns, to 2.3 ns at the projection stream and
+3.9 ns at the pixel stream. Crossings between the clocks and the paths from the
+reset pins are bounded by one core period, 7.5 ns in the faster grade.
+
+Every setup path of mode ``func`` that spans a whole cycle loses 0.5 ns at
+7.5 ns, and the half-cycle paths into and out of the falling-edge SRAMs lose
+0.25 ns of setup and 0.25 ns of hold. The band bank read sets the floor of the
+grade on this layout. It spends 6.77 ns of its cycle in the macro (the kit's
+slow-corner clock-to-output of 6.31 to 6.73 ns with the 5% late derate), the
+macro is clocked 0.24 ns after its capture registers, and those registers
+already stand at the macro's pins. With +0.612 ns at 8 ns (run r32) zero slack
+falls at 7.39 ns, which leaves the 133 MHz grade about 0.11 ns, 1.5% of its
+period, and only the macro's clock could move it. The view store read in the
+partition has the same form and 0.06 ns more. A 6.0 ns grade (DDR3-1333) would
+need two-cycle band bank reads and a new accumulate schedule.
+
+The partition's budgets of the 133 MHz grade come from flat timing of the top
+at 7.5 ns (``scripts/port_budgets.tcl``, report ``runs/port_budgets_133.txt``).
+For each partition pin, the worst flat path through it is split into the time
+outside the partition, counted from the partition's mean clock arrival, and
+the time inside. A group of pins shares one budget, which must cover the
+largest outside time and leave the inside of every pin's worst path its
+time, that is at most the smallest outside time plus flat slack. The budget is
+the middle of that range at the slow corner, to 0.1 ns, so that the partition
+and the rest of the path keep equal shares of the spare time.
+
+.. list-table:: Partition budgets at 7.5 ns
+   :header-rows: 1
+
+   * - Ports
+     - Largest outside (ns)
+     - Smallest allowed (ns)
+     - Budget (ns)
+     - 125 MHz budget (ns)
+   * - ``idx_*``
+     - 1.622
+     - 5.079
+     - 3.4
+     - 4.0
+   * - ``ld_*``
+     - 3.998
+     - 4.794
+     - 4.4
+     - 4.0
+   * - ``psum_in_*``, ``tag_in_*``
+     - 1.288
+     - 3.434
+     - 2.4
+     - 3.5
+   * - ``psum_out_*``, ``tag_out_*`` (output)
+     - 3.831
+     - 5.821
+     - 4.8
+     - 5.5
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 3.645
+     - 4.355
+     - 4.0
+     - 4.0
+
+No functional path leaves by ``scan_out``, which goes to the top's scan
+outputs, so it keeps 4.0 ns. The load bus has the narrowest range, because
+``ld_data`` runs about 2.7 mm from the projection input to ``u_part3`` and
+``ld_valid`` enables every staging register inside. The 125 MHz budgets were
+estimated before the layout and are kept, so the 1.1 and 1.2 layouts still
+rebuild from their own constraints.
+
 Floorplan
 ---------
 

@@ -32,7 +32,8 @@ foreach corner $corners {
 }
 
 # Read the working constraints once behind the built tree
-set source $::env(SDC_[string toupper $mode])
+# HANDOFF_SOURCE names the constraints of another speed grade.
+set source [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : $::env(SDC_[string toupper $mode])}]
 set ::clock_tree_built 1
 read_sdc $source
 puts "handoff_sdc: read $source at the scenes [join [lmap corner $corners { string cat ${mode}_$corner }] {, }]"

@@ -12,6 +12,19 @@ bp_partition,setup_slack_ns,0.654458
 bp_partition,synth_cells,11333
 bp_partition,timed_endpoints,10810
 bp_partition,wire_length_um,776212
+bp_partition_133,bench_updates_per_cycle,28.77
+bp_partition_133,cell_area_um2,271108
+bp_partition_133,core_area_um2,1.04404e+06
+bp_partition_133,die_area_um2,1.0624e+06
+bp_partition_133,excepted_endpoints,0
+bp_partition_133,exceptions,4
+bp_partition_133,hold_slack_ns,0.0951
+bp_partition_133,period_ns,7.5
+bp_partition_133,power_mw,52.6013
+bp_partition_133,setup_slack_ns,0.173082
+bp_partition_133,synth_cells,11371
+bp_partition_133,timed_endpoints,10506
+bp_partition_133,wire_length_um,776665
 bp_partition_sram_idle,bench_updates_per_cycle,28.77
 bp_partition_sram_idle,cell_area_um2,271108
 bp_partition_sram_idle,core_area_um2,1.04404e+06
@@ -39,6 +52,20 @@ rata_bp,setup_slack_ns,0.612445
 rata_bp,synth_cells,24181
 rata_bp,timed_endpoints,25635
 rata_bp,wire_length_um,2.78751e+06
+rata_bp_133,bench_updates_per_cycle,28.77
+rata_bp_133,cell_area_um2,604239
+rata_bp_133,core_area_um2,1.63142e+06
+rata_bp_133,die_area_um2,6.13767e+06
+rata_bp_133,excepted_endpoints,346
+rata_bp_133,exceptions,12
+rata_bp_133,hold_slack_ns,0.12646
+rata_bp_133,max_delays_ns,7.5
+rata_bp_133,period_ns,7.5
+rata_bp_133,power_mw,276.186
+rata_bp_133,setup_slack_ns,0.112425
+rata_bp_133,synth_cells,24181
+rata_bp_133,timed_endpoints,25288
+rata_bp_133,wire_length_um,2.78861e+06
 rata_bp_sram_idle,bench_updates_per_cycle,28.77
 rata_bp_sram_idle,cell_area_um2,604239
 rata_bp_sram_idle,core_area_um2,1.63142e+06

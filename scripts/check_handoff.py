@@ -10,6 +10,10 @@ import sys
 
 LEVELS = ["bp_partition", "rata_bp"]
 MODES = ["func", "shift"]
+# Speed grades and the suffix of their constraint files. Mode shift runs the
+# tester clock in every grade, so its working constraints are one file.
+GRADES = {"125": "", "133": "_133"}
+SHARED_MODES = ["shift"]
 CORNERS = ["slow", "typ", "fast"]
 TIMED_CORNERS = ["slow", "fast"]
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
@@ -46,7 +50,7 @@ def package_files(level):
     names = [f"{level}.gds", f"{level}.v", f"{level}.lef"]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}_rc.spef" for corner in CORNERS]
-    names += [f"{level}.{mode}.sdc" for mode in MODES]
+    names += [f"{level}{suffix}.{mode}.sdc" for suffix in GRADES.values() for mode in MODES]
     return [os.path.join(level, name) for name in names]
 
 
@@ -93,10 +97,10 @@ def session_libs(args, level, corner):
     return libs
 
 
-def run_session(args, level, mode, corner, kind, sdc):
+def run_session(args, level, mode, corner, kind, sdc, grade="125"):
     """Time one level, mode and corner with one SDC; return the figures and the problems."""
-    tag = f"{level} {mode} {corner} {kind}"
-    log = os.path.join(args.work, f"{level}.{mode}.{corner}.{kind}.log")
+    tag = f"{level} {grade} {mode} {corner} {kind}"
+    log = os.path.join(args.work, f"{level}{GRADES[grade]}.{mode}.{corner}.{kind}.log")
     env = dict(os.environ)
     env.update({
         "THREADS": str(args.threads),
@@ -481,7 +485,13 @@ def write_platform_view(args, level, corner, path):
     print(f"check_handoff: wrote {path}")
 
 
-def check_sdc(args, levels, modes, rows):
+def working_sdc(args, level, grade, mode):
+    """The working constraints of a level, grade and mode."""
+    suffix = "" if mode in SHARED_MODES else GRADES[grade]
+    return os.path.join(args.constraints, f"{level}{suffix}.{mode}.sdc")
+
+
+def check_sdc(args, levels, grades, modes, rows):
     """The package's files, and each hand-off SDC timed against the working one."""
     # Check the package's files
     problems = check_package(args.package)
@@ -490,34 +500,33 @@ def check_sdc(args, levels, modes, rows):
         print(f"check_handoff: {problem}")
 
     # Time each SDC against the working one
-    for level in levels:
-        for mode in modes:
-            handoff = args.sdc or os.path.join(args.package, level, f"{level}.{mode}.sdc")
-            working = os.path.join(args.constraints, f"{level}.{mode}.sdc")
-            for path in (handoff, working):
-                if not os.path.isfile(path):
-                    problems.append(f"no {path}")
-            if not os.path.isfile(handoff) or not os.path.isfile(working):
-                continue
-            found = scan_sdc(handoff)
-            for problem in found:
-                print(f"check_handoff: {problem}")
-            problems += found
-            for corner in TIMED_CORNERS:
-                figures = {}
-                for kind, sdc in (("handoff", handoff), ("working", working)):
-                    figures[kind], found = run_session(args, level, mode, corner, kind, sdc)
-                    problems += found
-                rows.append((level, mode, corner, figures))
+    for level, grade, mode in [(level, grade, mode) for level in levels for grade in grades for mode in modes]:
+        handoff = args.sdc or os.path.join(args.package, level, f"{level}{GRADES[grade]}.{mode}.sdc")
+        working = working_sdc(args, level, grade, mode)
+        for path in (handoff, working):
+            if not os.path.isfile(path):
+                problems.append(f"no {path}")
+        if not os.path.isfile(handoff) or not os.path.isfile(working):
+            continue
+        found = scan_sdc(handoff)
+        for problem in found:
+            print(f"check_handoff: {problem}")
+        problems += found
+        for corner in TIMED_CORNERS:
+            figures = {}
+            for kind, sdc in (("handoff", handoff), ("working", working)):
+                figures[kind], found = run_session(args, level, mode, corner, kind, sdc, grade)
+                problems += found
+            rows.append((level, grade, mode, corner, figures))
 
     # Compare setup at the slow corner and hold at the fast one
     # Sign-off binds them there. The other two slacks need only be non-negative,
     # because there the working SDC's reference suits a corner that does not bind.
-    header = (f"{'level':13s} {'mode':6s} {'corner':7s} {'setup':>8s} {'working':>8s} {'hold':>8s} {'working':>8s}"
+    header = (f"{'level':13s} {'grade':5s} {'mode':6s} {'corner':7s} {'setup':>8s} {'working':>8s} {'hold':>8s} {'working':>8s}"
               "  reference pins (hand-off; working)")
     lines = ["# Written by scripts/check_handoff.py",
              "# Slack in ns, hand-off SDC then working SDC; setup is judged at slow and hold at fast.", header]
-    for level, mode, corner, figures in rows:
+    for level, grade, mode, corner, figures in rows:
         handoff, working = figures["handoff"], figures["working"]
         cells = []
         for check in ("setup", "hold"):
@@ -526,17 +535,17 @@ def check_sdc(args, levels, modes, rows):
             if check not in handoff or check not in working:
                 continue
             if handoff[check] < 0:
-                problems.append(f"{level} {mode} {corner}: {check} slack {handoff[check]:.4f} ns with the hand-off SDC")
+                problems.append(f"{level} {grade} {mode} {corner}: {check} slack {handoff[check]:.4f} ns with the hand-off SDC")
             judged = (check, corner) in (("setup", "slow"), ("hold", "fast"))
             if judged and abs(handoff[check] - working[check]) > args.tolerance + 1e-9:
-                problems.append(f"{level} {mode} {corner}: {check} slack {handoff[check]:.4f} ns against "
+                problems.append(f"{level} {grade} {mode} {corner}: {check} slack {handoff[check]:.4f} ns against "
                                 f"{working[check]:.4f} ns with the working SDC, more than {args.tolerance} ns apart")
         pins = []
         for name in sorted(set(handoff.get("references", {})) | set(working.get("references", {}))):
             ours = handoff.get("references", {}).get(name, "none")
             theirs = working.get("references", {}).get(name, "none")
             pins.append(f"{name} {ours}" + ("" if ours == theirs else f"; {theirs}"))
-        lines.append(f"{level:13s} {mode:6s} {corner:7s} {' '.join(cells)}  {', '.join(pins)}")
+        lines.append(f"{level:13s} {grade:5s} {mode:6s} {corner:7s} {' '.join(cells)}  {', '.join(pins)}")
     for line in lines[2:]:
         print(f"check_handoff: {line}")
     if args.report:
@@ -557,6 +566,7 @@ def main():
                         help="run only the file and SDC checks, or only the Liberty against the layout (repeat); default both")
     parser.add_argument("--level", action="append", choices=LEVELS, help="level to check (repeat); default both")
     parser.add_argument("--mode", action="append", choices=MODES, help="mode to time (repeat); default both")
+    parser.add_argument("--grade", action="append", choices=list(GRADES), help="speed grade to time (repeat); default all")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="corner of the views to check (repeat); default all")
     parser.add_argument("--sdc", help="time this file in place of the package's SDC of the one level and mode")
     parser.add_argument("--liberty", help="compare this file in place of the package's Liberty of the one level and corner")
@@ -578,10 +588,11 @@ def main():
     args = parser.parse_args()
     levels = args.level or LEVELS
     modes = args.mode or MODES
+    grades = args.grade or list(GRADES)
     corners = args.corner or CORNERS
     checks = args.only or ["sdc", "views"]
-    if args.sdc and (len(levels) != 1 or len(modes) != 1):
-        sys.exit("check_handoff: --sdc needs exactly one --level and one --mode")
+    if args.sdc and (len(levels) != 1 or len(modes) != 1 or len(grades) != 1):
+        sys.exit("check_handoff: --sdc needs exactly one --level, one --mode and one --grade")
     if (args.liberty or args.write_view) and (len(levels) != 1 or len(corners) != 1):
         sys.exit("check_handoff: --liberty and --write-view need exactly one --level and one --corner")
     if ("views" in checks or args.write_view) and not (args.layout and args.rules):
@@ -599,7 +610,7 @@ def main():
     problems = []
     rows = []
     if "sdc" in checks:
-        problems += check_sdc(args, levels, modes, rows)
+        problems += check_sdc(args, levels, grades, modes, rows)
 
     # Compare each Liberty with its routed layout
     view_results = []
