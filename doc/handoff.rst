@@ -136,8 +136,7 @@ The external delays of the top are the same in ns in both grades, and so are
 the partition's in mode ``shift``. The partition's functional budgets of the
 133 MHz grade are derived from flat timing at 7.5 ns and differ from the
 125 MHz ones (integration notes, section "Port budgets"). The two shift files
-of a level are written from one working file and differ only in their first
-line.
+of a level are written from one working file and are identical.
 
 Every input is driven by the kit cell ``sg13g2_buf_4`` through
 ``set_driving_cell``, so you must read the cell Liberty of the corner before
@@ -209,8 +208,9 @@ Checks
 ------
 
 The package passed these checks on runs r31 (bp_partition) and r32
-(rata_bp), built from a fresh clone at commit a4a6d8c, the release of
-version 1.2.
+(rata_bp), built from a fresh clone at commit 7495f8b, the release of
+version 1.3. The 133 MHz grade's sign-off runs are open on testbench items
+alone (release notes, version 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -219,16 +219,21 @@ version 1.2.
    * - Check
      - Command
      - Result
-   * - Sign-off, whole runs at both levels
+   * - Sign-off, whole runs at both levels, 125 MHz
      - ``signoff run signoff/bp_partition_sram_idle.toml``,
        ``signoff run signoff/rata_bp_sram_idle.toml``
      - SIGNOFF PASS at both levels
+   * - Sign-off, whole runs at both levels, 133 MHz
+     - ``signoff run signoff/bp_partition_133.toml``,
+       ``signoff run signoff/rata_bp_133.toml``
+     - SIGNOFF OPEN at both levels, with every timing, power, drop, layout
+       and design rule check passing
    * - Hand-off package
      - ``make check-handoff``
-     - every file present and none unlisted, each SDC read alone without
-       error or unresolved object, worst slacks within 10 ps of the
-       working constraints, and every clock-to-output, setup and hold arc of
-       each view within 30 ps of the routed layout
+     - every file present and none unlisted, each SDC of both grades read
+       alone without error or unresolved object, worst slacks within 10 ps
+       of the working constraints, and every clock-to-output, setup and hold
+       arc of each view within 30 ps of the routed layout
    * - Approved cells
      - ``make check-cells``
      - no instance outside the approved list in the synthesized and final

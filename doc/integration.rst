@@ -11,7 +11,9 @@ Layout figures on this page come from release 1.2, whose routed layouts run
 r31 signs off for ``bp_partition`` and run r32 for ``rata_bp``, and each table
 names its run. Release 1.2 is a functional ECO on the 1.1 layouts (runs r29
 and r30) that adds nine gates and keeps every pin, placed cell and clock tree
-of 1.1.
+of 1.1. Release 1.3 offers the same layouts in two speed grades, 125 MHz and
+133 MHz, and figures of the faster grade come from the sign-off runs
+``bp_partition_133`` and ``rata_bp_133`` on r31 and r32.
 
 Outline and pins
 ----------------
@@ -232,6 +234,24 @@ each partition draws the power of its own run.
      - 0.212% at most
      - 2.74%
      -
+   * - ``bp_partition``, 133 MHz
+     - 2%
+     - 0.117% (1.40 mV)
+     - 0.095% (1.14 mV)
+     - 1.88%
+     - ``bp_partition_133`` on r31
+   * - ``rata_bp``, own grid, 133 MHz
+     - 1%
+     - 0.159% (1.91 mV)
+     - 0.129% (1.55 mV)
+     - 0.84%
+     - ``rata_bp_133`` on r32
+   * - whole block, 133 MHz
+     - 3%
+     - 0.276% at most
+     - 0.224% at most
+     - 2.72%
+     -
 
 Note that these figures hold the whole length of every TopMetal2 strap at the
 ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
@@ -273,9 +293,28 @@ Power on the workload
      - 26.60
      - 0.03
      - r31, r32
+   * - ``bp_partition``, each, 133 MHz
+     - 52.60
+     - 30.64
+     - 4.73
+     - 0.005
+     - ``bp_partition_133`` on r31
+   * - ``rata_bp``, own cells and SRAMs, 133 MHz
+     - 65.78
+     - 19.25
+     - 9.36
+     - 0.009
+     - ``rata_bp_133`` on r32
+   * - ``rata_bp``, whole block, 133 MHz
+     - 276.19
+     - 141.81
+     - 28.27
+     - 0.03
+     - ``bp_partition_133``, ``rata_bp_133``
 
 The workload is the testbench's ``workload`` run at the typical corner with
-``clk`` at 8 ns. It loads the cosine table and then reconstructs band 32 of a
+``clk`` at 8 ns, or at 7.5 ns for the 133 MHz grade, whose power is 5.8%
+higher for the same energy (runs/closure_1_3.rst). It loads the cosine table and then reconstructs band 32 of a
 slice at full rate, every pixel against the reference model, over 644 us. A
 whole slice repeats this band after band, so the figure is the block's average
 power while it reconstructs. The activity comes from a simulation without cell
@@ -285,7 +324,8 @@ Clocks
 ------
 
 ``clk`` must be the SoC's 125 MHz clock, a quarter of the 500 MHz DDR3-1000
-clock, and ``apb_pclk`` the 50 MHz peripheral clock. The two are treated as
+clock, or in the 133 MHz grade the 133.33 MHz quarter of the 533.33 MHz
+DDR3-1066 clock, and ``apb_pclk`` the 50 MHz peripheral clock in both. The two are treated as
 asynchronous. Every crossing between them is inside the block, through
 two-flop synchronisers, so no timing relation between the clocks is needed
 outside.
@@ -384,6 +424,12 @@ at the typical and fast corners carried the partition's slow timing on
 Port budgets
 ~~~~~~~~~~~~
 
+The budgets are the same in ns in both speed grades, because they are the
+time taken by your side of each port, which does not shrink with the period.
+The block's own windows therefore lose 0.5 ns at 133 MHz, to 2.3 ns at the
+projection stream and 3.9 ns at the pixel stream, and the bound on the resets
+and on the crossings inside the block is one core period, 7.5 ns.
+
 Each budget is the time that your logic and wires may use outside the block.
 It counts from the clock edge at a reference register inside the block, not
 from the clock pin. Each timing run picks as reference the register that stays
@@ -428,11 +474,41 @@ as the block's registers.
    * - ``rst_n``, ``apb_presetn``
      - in
      - none
-     - 8.0 from the pin to the synchroniser, clock latency ignored
+     - 8.0 (7.5 at 133 MHz) from the pin to the synchroniser, clock latency
+       ignored
    * - every port in scan shift
      - both
      - tester clock, 40 ns
      - 12.0
+
+Margin of each grade
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Worst setup, ``rata_bp``
+     - Worst setup, ``bp_partition``
+     - Worst hold
+     - Run
+   * - 125 MHz
+     - +0.612 ns, band bank read
+     - +0.655 ns, lane-0 adder behind the chain budget
+     - +0.095 ns partition, +0.126 ns top
+     - r31, r32
+   * - 133 MHz
+     - +0.112 ns, band bank read
+     - +0.173 ns, view store read
+     - +0.095 ns partition, +0.126 ns top
+     - ``bp_partition_133``, ``rata_bp_133``
+
+The band bank read limits the 133 MHz grade. It spends 6.77 ns in the macro,
+and the macro is clocked 0.24 ns after the registers at its pins, so this
+layout reaches zero slack at 7.39 ns and has about 0.11 ns, 1.5% of the
+period, at 133 MHz. Your clock must therefore keep its period, with jitter,
+inside the 240 ps of setup uncertainty that both grades assume. A faster grade
+is not offered from this layout.
 
 Scan shift
 ~~~~~~~~~~
@@ -691,7 +767,15 @@ The block does not provide the following:
 What was not checked
 --------------------
 
-The sign-off passed at both levels, but it leaves these items open.
+The sign-off of the 125 MHz grade passed at both levels, but it leaves these
+items open.
+
+- The 133 MHz grade is not signed off. Every timing, power, drop and layout
+  check of its sign-off runs passes, but sign-off's simulator loses one clock
+  edge in the testbench's ``core_reset`` run at 7.5 ns, so its bench, gate
+  simulation, coverage, mutant and planted fault checks are open at both
+  levels. The project's simulator passes that run at 7.5 ns on the RTL and on
+  both netlists (runs/closure_1_3.rst).
 
 - Electromigration. The drop analysis writes the current of every supply
   segment, but no run judged current density, on the supply or on signals.
@@ -723,4 +807,5 @@ The sign-off passed at both levels, but it leaves these items open.
   partition's Liberty views. The project's flat timing check, which times the
   paths between the top and the partitions on both netlists and extractions,
   passed on this layout with at least 1.33 ns of setup and 0.16 ns of hold
-  slack (run r32).
+  slack (run r32), and at 7.5 ns with at least 0.83 ns of setup and the same
+  hold.

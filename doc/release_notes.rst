@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Version 1.3 offers Rata-BP in a second speed grade, 133.33 MHz, a quarter of
+the DDR3-1066 controller clock, on the layouts of version 1.2. No layout, RTL
+or testbench changed, so both grades ship from the same masks and one set of
+hand-off views. It is built from commit 7495f8b. One ``make signoff`` from a
+fresh clone rebuilt the 1.1 layouts and the 1.2 ECO byte for byte, gave
+SIGNOFF PASS on both 125 MHz configurations and passed every project check,
+and ``make release`` gave SIGNOFF PASS on them again (record "Closure of
+release 1.3"). The 133 MHz configurations are open, as described below.
+
+What changed
+~~~~~~~~~~~~
+
+- Each level has a 133 MHz sign-off configuration (``bp_partition_133``,
+  ``rata_bp_133``) with its design description at 7.5 ns, the locked 133 MHz
+  limits and functional constraints of its own. The top keeps every external
+  delay in ns and bounds crossings and resets by 7.5 ns. Mode ``shift`` is
+  unchanged.
+- The partition's budgets of the new grade come from flat timing of the top at
+  7.5 ns: for each port group, the middle of the range between the largest
+  time outside the partition and the smallest that its inside paths allow.
+  The 125 MHz budgets stay as they were.
+- The hand-off package adds ``LEVEL_133.func.sdc`` and ``LEVEL_133.shift.sdc``.
+- The project's equivalence proof of the top leaves ``test_mode`` free, so it
+  covers the five SRAM enable gates, and each proof of release 1.2 must first
+  find the 1.1 netlist different at exactly those enables.
+- New checks: ``make check-grade`` (flat timing at 7.5 ns, the budgets and the
+  grade's power and drop targets) and ``make check-bench-grade`` (the
+  testbench at 7.5 ns in the project's simulator).
+
+Each grade
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 125 MHz
+     - 133 MHz
+   * - sign-off verdict, partition and top
+     - SIGNOFF PASS, SIGNOFF PASS
+     - SIGNOFF OPEN, SIGNOFF OPEN (testbench items, 'tool:' rows)
+   * - worst setup, partition (ns)
+     - +0.655, lane-0 adder
+     - +0.173, view store read
+   * - worst setup, top (ns)
+     - +0.612, band bank read
+     - +0.112, band bank read
+   * - worst hold, partition and top (ns)
+     - +0.095, +0.126
+     - +0.095, +0.126
+   * - worst chain hop, flat (ns)
+     - +2.760
+     - +2.260
+   * - partition budgets, chain in and out, index, loads, reset (ns)
+     - 3.5, 5.5, 4.0, 4.0, 4.0
+     - 2.4, 4.8, 3.4, 4.4, 4.0
+   * - power, partition and whole block (mW)
+     - 49.78, 261.12
+     - 52.60, 276.19
+   * - static drop, partition and top's grid (``VDD``)
+     - 0.110%, 0.151%
+     - 0.117%, 0.159%
+
+The band bank read limits the 133 MHz grade with about 0.11 ns. Its macro
+takes 6.77 ns of the cycle and is clocked 0.24 ns after the registers at its
+pins, so this layout reaches zero slack at 7.39 ns, and no ECO can move it on a
+frozen clock tree.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's simulator loses one falling edge of ``clk`` at 992,377.5 ns in the
+testbench's ``core_reset`` run at 7.5 ns: the clock variable changes, and no
+process that waits on it wakes. One view store write is skipped and 20 pixels
+of band 32 differ, on the RTL and on both netlists, and the planted fault can
+no longer turn that run from pass to fail. These items are listed in
+``signoff/pending`` as 'tool:' rows at both levels, so the 133 MHz grade is
+SIGNOFF OPEN and fails the release bars. The project's simulator runs the same
+bench at 7.5 ns: all twelve runs pass on the RTL, ``core_reset`` passes on both
+netlists of both levels, and the planted fault fails it. Coverage and mutants
+were not run at 7.5 ns.
+
 Version 1.2
 -----------
 

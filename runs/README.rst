@@ -443,3 +443,10 @@ on the working tree just before that commit.
      - 0
      - 604,239
      - `SRAMs idle in test mode <sram_idle.rst>`_, `closure of release 1.2 <closure_1_2.rst>`_
+
+Release 1.3 made no layout run. It signs off r31 and r32 at a second speed
+grade, with ``clk`` at 7.5 ns, in the sign-off runs ``bp_partition_133`` and
+``rata_bp_133`` (`closure of release 1.3 <closure_1_3.rst>`_). Sign-off's
+worst setup there is +0.173 ns in the partition and +0.112 ns at the top, and
+hold is unchanged. The partition budgets of that grade are derived in
+``port_budgets_133.txt``, written by ``scripts/port_budgets.tcl``.

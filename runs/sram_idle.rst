@@ -229,10 +229,37 @@ Equivalence and tests
 The equivalence checker proves each ECO netlist equal to the patched RTL
 (``make equiv-bp_partition_sram_idle equiv-rata_bp_sram_idle``, both
 EQUIVALENT, 25 s together). The partition is compared with ``test_mode`` free,
-so its proof covers the gates. The top is compared from reset with
-``test_mode`` at 0, as in release 1.1, so its five gates are compared as
+so its proof covers the gates. In release 1.2 the top was compared from reset
+with ``test_mode`` at 0, as in release 1.1, so its five gates were compared as
 buffers there. Sign-off's ``equiv`` and ``rtl`` hold ``test_mode`` at 0 at
 both levels (the ``[[inserted]]`` table).
+
+From release 1.3 on the top is compared with ``test_mode`` free and ``scan_en``
+at 0, as the partition is, and the checker still proves the 1.2 netlist
+EQUIVALENT (30 s with four threads):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode replace, with registers free (not paired one to one), assuming inputs
+   held at constants: scan_en=0; the run starts from a reset ...
+
+Each target now first runs the same job on the level's released 1.1 netlist,
+which lacks the gates, and passes only on the verdict NOT-EQUIVALENT with exit
+status 1. The checker then names exactly the gated enables:
+
+.. code-block:: text
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+   diagnosis: points that differ, with registers paired by name or behaviour
+   (5): u_index_gen.u_table.u_macro.A_MEN,
+   u_band_acc.g_bank[0].u_bank.u_macro.A_MEN,
+   u_band_acc.g_bank[1].u_bank.u_macro.A_MEN,
+   u_band_acc.g_bank[2].u_bank.u_macro.A_MEN and 1 more
+
+At the partition it names the four view store enables. The 1.1 netlists are
+still proved equal to the 1.1 RTL with ``test_mode`` free
+(``make equiv-rata_bp EQUIV_STAGE=final``, EQUIVALENT).
 
 The gates themselves are shown by two tests. ``make check-retention`` fills all
 21 SRAMs of the final netlists, shifts four random loads through the eight
@@ -250,8 +277,9 @@ from the first pixel beat, at both levels' configurations.
 What was not checked
 --------------------
 
-- The top's equivalence proof leaves its five gates to the tests above,
-  because ``test_mode`` is held at 0 there.
+- Until release 1.3 the top's equivalence proof left its five gates to the
+  tests above, because ``test_mode`` was held at 0 there. Sign-off's own
+  ``equiv`` and ``rtl`` checks still hold it at 0 at both levels.
 - The paths from the request registers into the macros are not tested by scan
   patterns in test mode, since the macros are idle. There is still no ATPG.
 - Capture at the functional clocks with ``test_mode`` at 1 was not timed, as in
