@@ -120,10 +120,17 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.md5
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch --forward < $(ECO_PATCH)
 	touch $@
 
+# Release under check
+# make signoff and the checks judge release 1.4 by default. Release 1.3 names
+# its own folders, sources, configurations and planted fault (signoff-1.3).
+CHECKED ?= _read_skip
+CHECKED_SRC ?= $(BUILD)/read_skip
+GRADE_CONFIG ?= $(CHECKED)_133
+BENCH_FAULT ?= tests/faults/read_skip_no_half.patch
+
 # Sources and views of the changed levels
 # Synthesis of the patched RTL gives the netlist that sign-off's equivalence
 # check compares the changed layout with.
-CHECKED ?= _$(ECO)
 ECO_LEVELS = $(addsuffix _$(ECO),$(LEVELS))
 $(addprefix $(ECO_SRC)/,$(ECO_COPIED)): $(ECO_SRC)/patched ;
 $(foreach level,$(LEVELS),$(eval RTL_$(level)_$(ECO) = $(addprefix $(ECO_SRC)/,$(RTL_$(level)))))
@@ -135,11 +142,45 @@ SYNTH_LIBS_rata_bp_$(ECO) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_
 # Everything that the configurations of release 1.2 read
 eco: eco-rtl eco-part eco-top $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/synth.v)
 
+# Release 1.4: view reads skipped when the word is already held
+# The second patch applies to the copy after the first. Only the partition's
+# layout changes. The top's folder takes the routed top of release 1.2 as it
+# stands and merges it with the changed partition.
+SKIP = read_skip
+SKIP_SRC = $(BUILD)/$(SKIP)
+SKIP_PATCH = eco/$(SKIP).patch
+SKIP_LEVELS = $(addsuffix _$(SKIP),$(LEVELS))
+.PHONY: skip skip-rtl
+skip-rtl: $(SKIP_SRC)/patched
+
+$(SKIP_SRC)/source.md5: $(ECO_PATCH) $(SKIP_PATCH) $(ECO_COPIED) FORCE
+	$(call stamp,$(ECO_PATCH) $(SKIP_PATCH) $(ECO_COPIED))
+
+$(SKIP_SRC)/patched: $(SKIP_SRC)/source.md5
+	rm -rf $(SKIP_SRC)/rtl $(SKIP_SRC)/tb
+	mkdir -p $(SKIP_SRC)/rtl $(SKIP_SRC)/tb
+	cp $(sort $(wildcard rtl/*.sv)) $(SKIP_SRC)/rtl/
+	cp tb/rata_bp_tb.sv $(SKIP_SRC)/tb/
+	patch -p1 -d $(SKIP_SRC) --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	patch -p1 -d $(SKIP_SRC) --no-backup-if-mismatch --forward < $(SKIP_PATCH)
+	touch $@
+
+$(addprefix $(SKIP_SRC)/,$(ECO_COPIED)): $(SKIP_SRC)/patched ;
+$(foreach level,$(LEVELS),$(eval RTL_$(level)_$(SKIP) = $(addprefix $(SKIP_SRC)/,$(RTL_$(level)))))
+$(foreach level,$(LEVELS),$(foreach name,DEFINES RESETS BLACKBOXES MACROS SDC SYNTH_LEFS,\
+    $(eval $(name)_$(level)_$(SKIP) = $($(name)_$(level)))))
+SYNTH_LIBS_bp_partition_$(SKIP) = $(SYNTH_LIBS_bp_partition)
+SYNTH_LIBS_rata_bp_$(SKIP) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_$(SKIP)/views/bp_partition_slow.lib
+
+# Everything that the configurations of release 1.4 read
+skip: skip-rtl skip-part skip-top $(foreach level,$(SKIP_LEVELS),$(BUILD)/$(level)/synth.v)
+
 # The 133 MHz grade
-# Its configurations judge the layouts of release 1.2 at 7.5 ns, on the same
-# build files as the 125 MHz ones.
+# Release 1.3 judges the layouts of release 1.2 at 7.5 ns, on the same build
+# files as the 125 MHz ones, and release 1.4 judges its own the same way.
 GRADE = 133
 GRADE_LEVELS = $(addsuffix _$(GRADE),$(LEVELS))
+SKIP_GRADE_LEVELS = $(addsuffix _$(GRADE),$(SKIP_LEVELS))
 
 # Synthesis
 synth-part: $(BUILD)/bp_partition/synth.v
@@ -170,7 +211,7 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 CHECK_STAGES ?= synth 4_place
 ECO_CHECK_STAGES ?= synth final
 CHECK_NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$(CHECK_STAGES),$(BUILD)/$(level)/$(stage).v) \
-    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/$(level)_$(ECO)/$(stage).v))
+    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/$(level)_$(ECO)/$(stage).v $(BUILD)/$(level)_$(SKIP)/$(stage).v))
 check-cells: $(KIT_VIEWS) $(CHECK_NETLISTS)
 	@echo "check-cells: tests/cases/cells_bad.v must fail"
 	@if python3 scripts/check_cells.py tests/cases/cells_bad.v --lib $(SLOW_LIB) $(addprefix --macro ,$(SRAMS)); then \
@@ -196,13 +237,25 @@ $(addprefix equiv-,$(ECO_LEVELS)): equiv-%: $(BUILD)/%/final.v $(BUILD)/%/synth.
 	$(call check-equivalence-differs,$*,$(BUILD)/$(call level_of,$*)/final.v)
 	$(call check-equivalence,$*,$(BUILD)/$*/final.v)
 
+# Release 1.4 changes the partition alone. Its netlist of release 1.2 must
+# differ from the patched RTL at the view SRAM enables, and the top's routed
+# netlist of release 1.2 must still equal the patched RTL.
+.PHONY: $(addprefix equiv-,$(SKIP_LEVELS))
+equiv-bp_partition_$(SKIP): $(BUILD)/bp_partition_$(SKIP)/final.v $(BUILD)/bp_partition_$(SKIP)/synth.v \
+    $(BUILD)/bp_partition_$(ECO)/final.v
+	$(call check-equivalence-differs,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(ECO)/final.v)
+	$(call check-equivalence,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(SKIP)/final.v)
+
+equiv-rata_bp_$(SKIP): $(BUILD)/rata_bp_$(SKIP)/final.v $(BUILD)/rata_bp_$(SKIP)/synth.v
+	$(call check-equivalence,rata_bp_$(SKIP),$(BUILD)/rata_bp_$(SKIP)/final.v)
+
 # Testbench on the RTL
 bench:
 	signoff run signoff/rata_bp.toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # Sign-off configurations
 validate:
-	$(foreach config,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS),signoff validate signoff/$(config).toml &&) true
+	$(foreach config,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS),signoff validate signoff/$(config).toml &&) true
 
 
 # Project checks beside sign-off
@@ -218,26 +271,28 @@ FOUR_STATE_RUN = python3 scripts/four_state_check.py --simulator '$(SIM_BENCH)'
 expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; else echo "$(2): the bad input was rejected"; fi
 
 .PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model check-start \
-    check-retention check-grade check-bench-grade
+    check-retention check-grade check-bench-grade check-read-count
 
 checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
-    check-handoff check-retention $(if $(CHECKED),check-grade)
+    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(CHECKED)),check-read-count)
 
 # SRAM retention through scan test
 # Release 1.1 lets scan shift and capture write every SRAM, so its netlists
-# are the bad input. Release 1.2 must keep every word.
+# are the bad input. Every later release must keep every word.
 RETENTION_RUN = python3 scripts/retention_sim.py --simulator '$(SIM_BENCH)' --top rata_bp --chains 8 --macros 21
-check-retention: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v \
-    $(BUILD)/bp_partition_$(ECO)/final.v $(BUILD)/rata_bp_$(ECO)/final.v
+check-retention: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	@$(call expect_fail,$(RETENTION_RUN) $(BUILD)/rata_bp/final.v $(BUILD)/bp_partition/final.v \
 	    --work $(CHECKS_DIR)/retention_1_1,check-retention)
-	$(RETENTION_RUN) $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/bp_partition_$(ECO)/final.v --work $(CHECKS_DIR)/retention
+	$(RETENTION_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --work $(CHECKS_DIR)/retention
 
-# Start layouts of release 1.2
-# The 1.1 flow must still rebuild the layouts that were signed off as 1.1.
-check-start: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def
+# Start layouts of releases 1.2 and 1.4
+# The 1.1 flow must still rebuild the layouts that were signed off as 1.1, the
+# 1.2 ECO those of 1.2, and release 1.4 must keep the top of 1.2.
+check-start: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def \
+    $(BUILD)/bp_partition_$(ECO)/8_final.def $(BUILD)/rata_bp_$(ECO)/8_final.def $(BUILD)/rata_bp_$(SKIP)/8_final.def
 	@$(call expect_fail,sed 's#build/#$(BUILD)/#' tests/checks/start_bad.md5 | md5sum --check --quiet -,check-start)
 	sed 's#build/#$(BUILD)/#' runs/start_1_1.md5 | md5sum --check -
+	sed 's#build/#$(BUILD)/#' runs/start_1_2.md5 | md5sum --check -
 
 check-model:
 	python3 model/rata_model.py --self-test
@@ -303,23 +358,39 @@ check-grade: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/8_final.def $(TO
 	python3 scripts/check_budgets.py --report $(TOP_DIR)/reports/port_budgets_$(GRADE).txt \
 	    --sdc constraints/bp_partition_$(GRADE).func.sdc
 	python3 scripts/check_targets.py --top-def $(TOP_DIR)/8_final.def --part-def $(PART_DIR)/8_final.def $(TARGET_LEFS) \
-	    --top-report $(SIGNOFF_DIR)/rata_bp_$(GRADE)/report.json --part-report $(SIGNOFF_DIR)/bp_partition_$(GRADE)/report.json \
+	    --top-report $(SIGNOFF_DIR)/rata_bp$(GRADE_CONFIG)/report.json --part-report $(SIGNOFF_DIR)/bp_partition$(GRADE_CONFIG)/report.json \
 	    --top-clocks $(TOP_DIR)/reports/8_final_figures.txt --part-clocks $(PART_DIR)/reports/8_final_figures.txt \
 	    --max-insertion 2.5
 
 # The testbench at 7.5 ns in the project's simulator
 # It stands in for sign-off's runs of the core_reset run at this grade, whose
 # simulator loses a falling edge of clk in it (runs/closure_1_3.rst). The
-# planted fault of release 1.2 must fail first.
-BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp_$(GRADE).json
-check-bench-grade: $(ECO_SRC)/patched $(PART_DIR)/synth.v $(TOP_DIR)/synth.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
-	@$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch tests/faults/sram_idle_cos_gate.patch \
+# release's planted fault must fail first.
+BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp$(GRADE_CONFIG).json \
+    --sources $(CHECKED_SRC)
+check-bench-grade: $(CHECKED_SRC)/patched $(PART_DIR)/synth.v $(TOP_DIR)/synth.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
+	@$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch $(BENCH_FAULT) \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_fault,check-bench-grade)
 	$(BENCH_RUN) --work $(CHECKS_DIR)/bench_$(GRADE)_rtl
 	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_synth
 	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_final
+
+# Share of view reads skipped on the workload
+# The routed netlists of release 1.2 issue every read they are asked for, so
+# they are the bad input. Release 1.4 must skip at least 65% at both grades.
+READ_COUNT_RUN = python3 scripts/read_count.py --simulator '$(SIM_BENCH)' --sources $(SKIP_SRC)
+check-read-count: $(SKIP_SRC)/patched $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/bp_partition_$(ECO)/final.v \
+    $(BUILD)/rata_bp_$(SKIP)/final.v $(BUILD)/bp_partition_$(SKIP)/final.v
+	@$(call expect_fail,$(READ_COUNT_RUN) --design designs/rata_bp.json --netlist $(BUILD)/rata_bp_$(ECO)/final.v \
+	    --netlist $(BUILD)/bp_partition_$(ECO)/final.v --work $(CHECKS_DIR)/read_count_1_2 \
+	    --report $(CHECKS_DIR)/read_count_1_2.txt,check-read-count)
+	$(READ_COUNT_RUN) --design designs/rata_bp_$(SKIP).json --netlist $(BUILD)/rata_bp_$(SKIP)/final.v \
+	    --netlist $(BUILD)/bp_partition_$(SKIP)/final.v --work $(CHECKS_DIR)/read_count --report $(CHECKS_DIR)/read_count.txt
+	$(READ_COUNT_RUN) --design designs/rata_bp_$(SKIP)_$(GRADE).json --netlist $(BUILD)/rata_bp_$(SKIP)/final.v \
+	    --netlist $(BUILD)/bp_partition_$(SKIP)/final.v --work $(CHECKS_DIR)/read_count_$(GRADE) \
+	    --report $(CHECKS_DIR)/read_count_$(GRADE).txt
 
 # Continuous integration and sign-off
 # A failing check of the project's own passes the run only while signoff/pending
@@ -340,38 +411,50 @@ ci:
 	$(MAKE) eco-rtl
 	signoff run signoff/bp_partition_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(ECO)_function
 	signoff run signoff/rata_bp_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(ECO)_function
-	@echo "ci: lock, design and testbench of the 133 MHz grade"
-	signoff run signoff/bp_partition_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(GRADE)_function
-	signoff run signoff/rata_bp_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(GRADE)_function
+	@echo "ci: lock, design and testbench of release 1.4 at both grades"
+	$(MAKE) skip-rtl
+	$(foreach config,$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS),\
+	    signoff run signoff/$(config).toml --only lock,design,bench --out $(CI_DIR)/$(config)_function &&) true
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
 	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
 	$(MAKE) check-start
-	@echo "ci: release 1.2 on the routed layouts"
+	@echo "ci: releases 1.2 and 1.4 on the routed layouts"
 	$(MAKE) eco-part eco-top
+	$(MAKE) skip-part skip-top
 	@echo "ci: constraints and layout checks"
 	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
-	signoff run signoff/bp_partition_$(ECO).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
-	signoff run signoff/rata_bp_$(ECO).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
+	signoff run signoff/bp_partition_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
+	signoff run signoff/rata_bp_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
 	@echo "ci: approved cells and equivalence of the final netlists"
 	$(MAKE) check-cells CHECK_STAGES="synth final"
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
-	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS))
+	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS) $(SKIP_LEVELS))
 	@echo "ci: the project's own checks"
-	$(MAKE) check-scan check-four-state check-flat-timing check-handoff check-retention check-bench-grade
+	$(MAKE) check-start check-scan check-four-state check-flat-timing check-handoff check-retention check-bench-grade check-read-count
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the run. The top
 # reads the partition's report of its grade, so the partition always runs
-# first. Both grades of release 1.3 are judged on the layouts of release 1.2;
-# give SIGNED="bp_partition rata_bp" CHECKED= to judge the 1.1 layouts instead.
+# first. Both grades of release 1.4 are judged by default. signoff-1.3 and
+# release-1.3 judge the layouts of release 1.2 at both grades, as release 1.3
+# did; give SIGNED="bp_partition rata_bp" CHECKED= to judge the 1.1 layouts.
 SIGNOFF_FLAGS ?=
-SIGNED ?= $(ECO_LEVELS) $(GRADE_LEVELS)
+SIGNED ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
+RELEASE_1_3 = SIGNED="$(ECO_LEVELS) $(GRADE_LEVELS)" CHECKED=_$(ECO) CHECKED_SRC=$(ECO_SRC) GRADE_CONFIG=_$(GRADE) \
+    BENCH_FAULT=tests/faults/sram_idle_cos_gate.patch
 
-signoff: finish-part finish-top eco
+.PHONY: signoff-1.3 release-1.3
+signoff-1.3:
+	$(MAKE) signoff $(RELEASE_1_3)
+
+release-1.3:
+	$(MAKE) release $(RELEASE_1_3)
+
+signoff: finish-part finish-top eco skip
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
@@ -395,7 +478,7 @@ $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SI
 
 # Release bars at both levels, on the build that make signoff judged
 # Every configuration runs, and the target fails if any of them does.
-release: finish-part finish-top eco
+release: finish-part finish-top eco skip
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	exit $$status

@@ -5,7 +5,7 @@
 PART_VIEW_DIR = $(BUILD)/bp_partition/views
 view_files = $(BUILD)/$(1)/views/$(call level_of,$(1)).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(call level_of,$(1))_$(corner).lib)
 PART_VIEW_FILES = $(call view_files,bp_partition)
-part_folder = bp_partition$(if $(call changed,$(1)),_$(ECO))
+part_folder = bp_partition$(call change_of,$(1))
 part_gds = $(if $(filter rata_bp,$(call level_of,$(1))),$(BUILD)/$(call part_folder,$(1))/final.gds)
 part_finish = $(if $(filter rata_bp,$(call level_of,$(1))),$(call view_files,$(call part_folder,$(1))))
 FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(call level_of,$(1)).func.sdc constraints/$(call level_of,$(1)).shift.sdc \
@@ -27,10 +27,14 @@ finish-part: $(addprefix $(BUILD)/bp_partition/,$(FINISH_TARGETS)) $(PART_VIEW_F
 finish-top: $(addprefix $(BUILD)/rata_bp/,$(FINISH_TARGETS))
 
 # Release 1.2 on the routed layouts of release 1.1
-.PHONY: eco-part eco-top
+.PHONY: eco-part eco-top skip-part skip-top
 ECO_TARGETS = 8_final.odb final.gds reports/8_final.png reports/8_final_figures.txt
 eco-part: $(addprefix $(BUILD)/bp_partition_$(ECO)/,$(ECO_TARGETS)) $(call view_files,bp_partition_$(ECO))
 eco-top: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(ECO_TARGETS))
+
+# Release 1.4 on the routed partition of release 1.2
+skip-part: $(addprefix $(BUILD)/bp_partition_$(SKIP)/,$(ECO_TARGETS)) $(call view_files,bp_partition_$(SKIP))
+skip-top: $(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(ECO_TARGETS))
 views-part: $(PART_VIEW_FILES)
 
 # Clock tree
@@ -87,8 +91,32 @@ $(BUILD)/%_$(ECO)/7_$(ECO).md5: $$(call SRAM_IDLE_INPUTS,$$*) FORCE
 $(BUILD)/%_$(ECO)/7_$(ECO).odb $(BUILD)/%_$(ECO)/start.def &: $(BUILD)/%_$(ECO)/7_$(ECO).md5
 	$(call finish_stage,$*_$(ECO),7_$(ECO),flow/sram_idle.tcl,START_DB=$(BUILD)/$*/7_eco.odb SRAM_COUNT=$(SRAM_COUNT_$*))
 
+# View reads skipped when the word is already held
+# Release 1.4 adds each view SRAM's skip register and compare to the routed
+# partition of release 1.2 before fill, and writes that start as start.def.
+SKIP_START = $(BUILD)/bp_partition_$(ECO)/7_$(ECO).odb
+SKIP_INPUTS = flow/read_skip.tcl $(call FINISH_COMMON,bp_partition_$(SKIP)) $(SKIP_START)
+
+$(BUILD)/bp_partition_$(SKIP)/7_$(SKIP).md5: $(SKIP_INPUTS) FORCE
+	$(call stamp,$(SKIP_INPUTS),"macros $(SRAM_COUNT_bp_partition)")
+
+$(BUILD)/bp_partition_$(SKIP)/7_$(SKIP).odb $(BUILD)/bp_partition_$(SKIP)/start.def &: $(BUILD)/bp_partition_$(SKIP)/7_$(SKIP).md5
+	$(call finish_stage,bp_partition_$(SKIP),7_$(SKIP),flow/read_skip.tcl,START_DB=$(SKIP_START) \
+	    SRAM_COUNT=$(SRAM_COUNT_bp_partition))
+
+# The top of release 1.2, unchanged
+# Its routed database, DEF, netlist and constraints are copied, and the
+# stages after them read the partition of release 1.4.
+SKIP_TOP_FILES = 8_final.odb 8_final.def final.v final.sdc
+$(BUILD)/rata_bp_$(SKIP)/copy.md5: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)) FORCE
+	$(call stamp,$(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)))
+
+$(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(SKIP_TOP_FILES)) &: $(BUILD)/rata_bp_$(SKIP)/copy.md5
+	mkdir -p $(BUILD)/rata_bp_$(SKIP)/reports
+	cp $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)) $(BUILD)/rata_bp_$(SKIP)/
+
 # Fill and final views
-routed_stage = $(if $(call changed,$(1)),7_$(ECO),7_eco)
+routed_stage = $(if $(call change_of,$(1)),7$(call change_of,$(1)),7_eco)
 FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/$(call routed_stage,$(1)).odb
 
 $(BUILD)/%/8_final.md5: $$(call FINAL_INPUTS,$$*) FORCE
@@ -127,7 +155,7 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views/views.md5
 	$$(call finish_stage,$(1),views_typ,flow/abstract.tcl,CORNER=typ)
 	$$(call finish_stage,$(1),views_fast,flow/abstract.tcl,CORNER=fast)
 endef
-$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)),$(eval $(call views_rules,$(folder))))
+$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)) $(addsuffix _$(SKIP),$(LEVELS)),$(eval $(call views_rules,$(folder))))
 
 # Figures and clock arrivals of every stage
 define figures_rule
