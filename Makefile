@@ -126,7 +126,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.md5
 CHECKED ?= _read_skip
 CHECKED_SRC ?= $(BUILD)/read_skip
 GRADE_CONFIG ?= $(CHECKED)_133
-BENCH_FAULT ?= tests/faults/read_skip_no_half.patch
+BENCH_FAULTS ?= tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch
 
 # Sources and views of the changed levels
 # Synthesis of the patched RTL gives the netlist that sign-off's equivalence
@@ -365,12 +365,12 @@ check-grade: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/8_final.def $(TO
 # The testbench at 7.5 ns in the project's simulator
 # It stands in for sign-off's runs of the core_reset run at this grade, whose
 # simulator loses a falling edge of clk in it (runs/closure_1_3.rst). The
-# release's planted fault must fail first.
+# release's planted faults must fail it first.
 BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp$(GRADE_CONFIG).json \
     --sources $(CHECKED_SRC)
 check-bench-grade: $(CHECKED_SRC)/patched $(PART_DIR)/synth.v $(TOP_DIR)/synth.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
-	@$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch $(BENCH_FAULT) \
-	    --work $(CHECKS_DIR)/bench_$(GRADE)_fault,check-bench-grade)
+	@$(foreach fault,$(BENCH_FAULTS),$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch $(fault) \
+	    --work $(CHECKS_DIR)/bench_$(GRADE)_fault_$(basename $(notdir $(fault))),check-bench-grade);)
 	$(BENCH_RUN) --work $(CHECKS_DIR)/bench_$(GRADE)_rtl
 	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_synth
@@ -445,7 +445,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNED ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
 RELEASE_1_3 = SIGNED="$(ECO_LEVELS) $(GRADE_LEVELS)" CHECKED=_$(ECO) CHECKED_SRC=$(ECO_SRC) GRADE_CONFIG=_$(GRADE) \
-    BENCH_FAULT=tests/faults/sram_idle_cos_gate.patch
+    BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch
 
 .PHONY: signoff-1.3 release-1.3
 signoff-1.3:
@@ -459,7 +459,19 @@ signoff: finish-part finish-top eco skip
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flow-vs-signoff || status=1; \
+	$(MAKE) clock-edge-probe || status=1; \
 	exit $$status
+
+# Clock edge probe in sign-off's simulator
+# Sign-off's simulator loses a falling edge of clk in core_reset at 7.5 ns.
+# The probe rebuilds the bench with the options of the 133 MHz partition run,
+# shows the edges around the lost one and the writes it costs, and runs the
+# same probe at 7.6 ns and in the project's simulator for comparison.
+.PHONY: clock-edge-probe
+clock-edge-probe: $(CHECKED_SRC)/patched
+	python3 scripts/clock_edge_probe.py --simulator '$(SIM_BENCH)' --sources $(CHECKED_SRC) \
+	    --signoff $(SIGNOFF_DIR)/bp_partition$(GRADE_CONFIG) --work $(CHECKS_DIR)/clock_edge_probe \
+	    --report $(CHECKS_DIR)/clock_edge_probe.txt
 
 # Flow against sign-off on the same layouts
 # The flow's timer runs once more on sign-off's own extraction, which splits
