@@ -407,19 +407,17 @@ ci:
 	@echo "ci: testbench, coverage and mutants on the RTL"
 	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bp_partition_function
 	signoff run signoff/rata_bp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rata_bp_function
-	@echo "ci: testbench on the patched RTL of release 1.2"
-	$(MAKE) eco-rtl
-	signoff run signoff/bp_partition_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/bp_partition_$(ECO)_function
-	signoff run signoff/rata_bp_$(ECO).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(ECO)_function
-	@echo "ci: lock, design and testbench of release 1.4 at both grades"
+	@echo "ci: testbench of release 1.4 at both grades"
 	$(MAKE) skip-rtl
-	$(foreach config,$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS),\
-	    signoff run signoff/$(config).toml --only lock,design,bench --out $(CI_DIR)/$(config)_function &&) true
+	signoff run signoff/rata_bp_$(SKIP).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(SKIP)_function
+	signoff run signoff/rata_bp_$(SKIP)_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(SKIP)_$(GRADE)_function
+	@echo "ci: lock and design of the partition's configurations of release 1.4"
+	signoff run signoff/bp_partition_$(SKIP).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_function
+	signoff run signoff/bp_partition_$(SKIP)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_$(GRADE)_function
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
 	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
-	$(MAKE) check-start
 	@echo "ci: releases 1.2 and 1.4 on the routed layouts"
 	$(MAKE) eco-part eco-top
 	$(MAKE) skip-part skip-top

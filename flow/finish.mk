@@ -106,14 +106,19 @@ $(BUILD)/bp_partition_$(SKIP)/7_$(SKIP).odb $(BUILD)/bp_partition_$(SKIP)/start.
 
 # The top of release 1.2, unchanged
 # Its routed database, DEF, netlist and constraints are copied, and the
-# stages after them read the partition of release 1.4.
+# stages after them read the partition of release 1.4. The frozen check
+# starts from the routed 1.2 database before fill, since sign-off refuses a
+# start that equals the final layout.
 SKIP_TOP_FILES = 8_final.odb 8_final.def final.v final.sdc
-$(BUILD)/rata_bp_$(SKIP)/copy.md5: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)) FORCE
-	$(call stamp,$(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)))
+SKIP_TOP_INPUTS = flow/start_def.tcl $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES) 7_$(ECO).odb)
+$(BUILD)/rata_bp_$(SKIP)/copy.md5: $(SKIP_TOP_INPUTS) FORCE
+	$(call stamp,$(SKIP_TOP_INPUTS))
 
-$(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(SKIP_TOP_FILES)) &: $(BUILD)/rata_bp_$(SKIP)/copy.md5
+$(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(SKIP_TOP_FILES) start.def) &: $(BUILD)/rata_bp_$(SKIP)/copy.md5
 	mkdir -p $(BUILD)/rata_bp_$(SKIP)/reports
 	cp $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(SKIP_TOP_FILES)) $(BUILD)/rata_bp_$(SKIP)/
+	START_DB=$(BUILD)/rata_bp_$(ECO)/7_$(ECO).odb START_DEF=$(BUILD)/rata_bp_$(SKIP)/start.def $(PNR_RUN) flow/start_def.tcl \
+	    > $(BUILD)/rata_bp_$(SKIP)/reports/start_def.log 2>&1
 
 # Fill and final views
 routed_stage = $(if $(call change_of,$(1)),7$(call change_of,$(1)),7_eco)

@@ -91,8 +91,10 @@ def = "build/rata_bp_read_skip/8_final.def"
 gds = "build/rata_bp_read_skip/final.gds"
 
 # Top of release 1.2, unchanged
+# The start is the routed 1.2 database before fill, since the final layout of
+# release 1.2 is this configuration's own. Fill is not counted as cells added.
 [frozen]
-start = "build/rata_bp_sram_idle/8_final.def"
+start = "build/rata_bp_read_skip/start.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.4 changes only the partition; the top's layout of release 1.2 is signed off as it stands"
 
