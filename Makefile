@@ -127,6 +127,7 @@ CHECKED ?= _read_skip
 CHECKED_SRC ?= $(BUILD)/read_skip
 GRADE_CONFIG ?= $(CHECKED)_133
 BENCH_FAULTS ?= tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch
+PORT_BUDGETS ?= runs/port_budgets_133_read_skip.txt
 
 # Sources and views of the changed levels
 # Synthesis of the patched RTL gives the netlist that sign-off's equivalence
@@ -338,9 +339,10 @@ check-targets: $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def \
 	    --top-report $(SIGNOFF_DIR)/rata_bp$(CHECKED)/report.json --part-report $(SIGNOFF_DIR)/bp_partition$(CHECKED)/report.json \
 	    --top-clocks $(TOP_DIR)/reports/8_final_figures.txt --part-clocks $(PART_DIR)/reports/8_final_figures.txt
 
-# Checks of the 133 MHz grade on the layouts of release 1.2
+# Checks of the 133 MHz grade on the layouts under check
 # Flat timing at 7.5 ns across every partition edge, the partition's budgets
-# derived again from it, which must equal the committed derivation and the
+# derived again from it, which must equal the committed derivation of the same
+# layouts (runs/port_budgets_133.txt for 1.2, _read_skip for 1.4) and the
 # grade's constraints, and the targets that read the grade's sign-off runs
 # (power and static IR drop). The other targets do not depend on the grade,
 # and the insertion delay is held to a third of the period, as at 125 MHz.
@@ -352,7 +354,7 @@ check-grade: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/8_final.def $(TO
 	$(GRADE_FLAT_ENV) REPORT=$(TOP_DIR)/reports/flat_timing_$(GRADE).txt $(PNR_RUN) scripts/flat_timing.tcl
 	$(GRADE_FLAT_ENV) REPORT=$(TOP_DIR)/reports/port_budgets_$(GRADE).txt $(PNR_RUN) scripts/port_budgets.tcl
 	@$(call expect_fail,diff -q tests/checks/port_budgets_bad.txt $(TOP_DIR)/reports/port_budgets_$(GRADE).txt,check-grade)
-	diff runs/port_budgets_$(GRADE).txt $(TOP_DIR)/reports/port_budgets_$(GRADE).txt
+	diff $(PORT_BUDGETS) $(TOP_DIR)/reports/port_budgets_$(GRADE).txt
 	@$(call expect_fail,python3 scripts/check_budgets.py --report $(TOP_DIR)/reports/port_budgets_$(GRADE).txt \
 	    --sdc constraints/bp_partition.func.sdc,check-grade)
 	python3 scripts/check_budgets.py --report $(TOP_DIR)/reports/port_budgets_$(GRADE).txt \
@@ -443,7 +445,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNED ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
 RELEASE_1_3 = SIGNED="$(ECO_LEVELS) $(GRADE_LEVELS)" CHECKED=_$(ECO) CHECKED_SRC=$(ECO_SRC) GRADE_CONFIG=_$(GRADE) \
-    BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch
+    BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch PORT_BUDGETS=runs/port_budgets_133.txt
 
 .PHONY: signoff-1.3 release-1.3
 signoff-1.3:
