@@ -25,6 +25,32 @@ bp_partition_133,setup_slack_ns,0.173082
 bp_partition_133,synth_cells,11371
 bp_partition_133,timed_endpoints,10506
 bp_partition_133,wire_length_um,776665
+bp_partition_read_skip,bench_updates_per_cycle,28.77
+bp_partition_read_skip,cell_area_um2,272160
+bp_partition_read_skip,core_area_um2,1.04404e+06
+bp_partition_read_skip,die_area_um2,1.0624e+06
+bp_partition_read_skip,excepted_endpoints,0
+bp_partition_read_skip,exceptions,4
+bp_partition_read_skip,hold_slack_ns,0.095098
+bp_partition_read_skip,period_ns,8
+bp_partition_read_skip,power_mw,30.8192
+bp_partition_read_skip,setup_slack_ns,0.654617
+bp_partition_read_skip,synth_cells,11409
+bp_partition_read_skip,timed_endpoints,10522
+bp_partition_read_skip,wire_length_um,780102
+bp_partition_read_skip_133,bench_updates_per_cycle,28.77
+bp_partition_read_skip_133,cell_area_um2,272160
+bp_partition_read_skip_133,core_area_um2,1.04404e+06
+bp_partition_read_skip_133,die_area_um2,1.0624e+06
+bp_partition_read_skip_133,excepted_endpoints,0
+bp_partition_read_skip_133,exceptions,4
+bp_partition_read_skip_133,hold_slack_ns,0.095098
+bp_partition_read_skip_133,period_ns,7.5
+bp_partition_read_skip_133,power_mw,32.5792
+bp_partition_read_skip_133,setup_slack_ns,0.171799
+bp_partition_read_skip_133,synth_cells,11409
+bp_partition_read_skip_133,timed_endpoints,10522
+bp_partition_read_skip_133,wire_length_um,780102
 bp_partition_sram_idle,bench_updates_per_cycle,28.77
 bp_partition_sram_idle,cell_area_um2,271108
 bp_partition_sram_idle,core_area_um2,1.04404e+06
@@ -66,6 +92,34 @@ rata_bp_133,setup_slack_ns,0.112425
 rata_bp_133,synth_cells,24181
 rata_bp_133,timed_endpoints,25288
 rata_bp_133,wire_length_um,2.78861e+06
+rata_bp_read_skip,bench_updates_per_cycle,28.77
+rata_bp_read_skip,cell_area_um2,604239
+rata_bp_read_skip,core_area_um2,1.63142e+06
+rata_bp_read_skip,die_area_um2,6.13767e+06
+rata_bp_read_skip,excepted_endpoints,346
+rata_bp_read_skip,exceptions,12
+rata_bp_read_skip,hold_slack_ns,0.12646
+rata_bp_read_skip,max_delays_ns,8
+rata_bp_read_skip,period_ns,8
+rata_bp_read_skip,power_mw,185.279
+rata_bp_read_skip,setup_slack_ns,0.612424
+rata_bp_read_skip,synth_cells,24181
+rata_bp_read_skip,timed_endpoints,25288
+rata_bp_read_skip,wire_length_um,2.78861e+06
+rata_bp_read_skip_133,bench_updates_per_cycle,28.77
+rata_bp_read_skip_133,cell_area_um2,604239
+rata_bp_read_skip_133,core_area_um2,1.63142e+06
+rata_bp_read_skip_133,die_area_um2,6.13767e+06
+rata_bp_read_skip_133,excepted_endpoints,346
+rata_bp_read_skip_133,exceptions,12
+rata_bp_read_skip_133,hold_slack_ns,0.12646
+rata_bp_read_skip_133,max_delays_ns,7.5
+rata_bp_read_skip_133,period_ns,7.5
+rata_bp_read_skip_133,power_mw,196.097
+rata_bp_read_skip_133,setup_slack_ns,0.112425
+rata_bp_read_skip_133,synth_cells,24181
+rata_bp_read_skip_133,timed_endpoints,25288
+rata_bp_read_skip_133,wire_length_um,2.78861e+06
 rata_bp_sram_idle,bench_updates_per_cycle,28.77
 rata_bp_sram_idle,cell_area_um2,604239
 rata_bp_sram_idle,core_area_um2,1.63142e+06
