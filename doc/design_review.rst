@@ -7,7 +7,9 @@ design does about it, and the test or run that shows the fix. The first eight
 rows come from the review of the architecture plan, the next four from a second
 reading of the plan and the requirements, rows E1 to E3 from the review of
 the change of release 1.2, which holds every SRAM idle in test mode, and rows
-G1 to G3 from the review of the 133 MHz speed grade of release 1.3.
+G1 to G3 from the review of the 133 MHz speed grade of release 1.3, and rows
+H1 to H3 from the review of the held-read skip of release 1.4, commit a0db9a1 (H3 is an
+observation with no failing case).
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,40 @@ G1 to G3 from the review of the 133 MHz speed grade of release 1.3.
        133 MHz configuration and repairs nothing else.
      - the run record of release 1.3, which lists sign-off's failing paths at
        7.5 ns before any ECO: there were none
+   * - H1
+     - ``bp_view_store`` and ``bp_band_acc`` both instantiate
+       ``bp_sram_512x64``. A skip added to the wrapper as it stands would
+       reach the four band banks, whose addresses repeat in resampling (the
+       pixels (128, 0) to (131, 0) of band 32 all read address 0), so the
+       top's logic would change and its equivalence with r32 would fail.
+     - medium
+     - The skip is the wrapper parameter ``SKIP_HELD_READS``, off by default
+       and set only in ``bp_view_store``. The top builds as in release 1.2,
+       and its routed database is not edited.
+     - the project's proof of the top's netlist of r32 against the 1.4 RTL
+       (``make equiv-rata_bp_read_skip``, EQUIVALENT), and the top's final
+       DEF equal to r32's (``make check-start``)
+   * - H2
+     - An estimate of the skip rate from the word changes alone (75%) leaves
+       out the reads that write slots force. At band 32 each of the 3,840
+       write slots inside compute falls between two reads of the same pair and
+       forces about 2,900 more reads, so about 70% of the reads are skipped,
+       and power goals set from 75% would fail on a correct design.
+     - low
+     - The specification derives about 70%, and the power goals (34 and
+       36 mW a partition, 200 and 212 mW the block) are set from it with
+       margin.
+     - ``make check-read-count`` (70.4% skipped on the routed netlists at both
+       grades), and sign-off's workload power in the goals of the four
+       release 1.4 configurations
+   * - H3
+     - Writes always go to the loading half, so no run of the testbench
+       depends on the ``~wen`` and ``~request_wen`` terms of the skip
+       condition, and mutants of those terms would survive.
+     - observation
+     - The specification says so. Only the equivalence proofs cover the two
+       terms.
+     - the project's proof of the routed partition against the 1.4 RTL with
+       ``test_mode`` free (``make equiv-bp_partition_read_skip``) and
+       sign-off's ``equiv`` and ``rtl`` checks of both 1.4 partition
+       configurations

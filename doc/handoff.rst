@@ -9,12 +9,18 @@ constraints. You need only the ``rata_bp`` folder to place and time the block
 as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
-``make handoff`` writes the package of release 1.3 to ``build/handoff/`` from
-the final layouts of release 1.2, in which every SRAM is idle in test mode,
-and copies this document into it as ``README.rst``. The layouts and views
-serve both speed grades, 125 MHz and 133 MHz, and only the constraints differ. It builds
-whatever is out of date first. The table names the target that writes each
-file, and ``LEVEL`` stands for ``bp_partition`` or ``rata_bp``.
+``make handoff`` writes the package of release 1.4 to ``build/handoff/`` from
+the databases of release 1.4, and copies this document into it as
+``README.rst``. Every SRAM is idle in test mode, as in release 1.2, and each
+view SRAM of the partition no longer reads again a word that its macro already
+holds. The partition's layout, netlist, abstract, timing models and
+parasitics are therefore new. The top's layout and netlist are those of
+release 1.2 (run r32), and its GDS merges them with the new partition. The
+top's timing models and parasitics are written again with the new partition's
+views. The layouts and views serve both speed grades, 125 MHz and 133 MHz,
+and only the constraints differ. ``make handoff`` builds whatever is out of
+date first. The table names the target that writes each file, and ``LEVEL``
+stands for ``bp_partition`` or ``rata_bp``.
 
 Contents
 --------
@@ -29,23 +35,23 @@ Contents
    * - ``LEVEL/LEVEL.gds``
      - final layout with the kit's cells and SRAMs merged in, and at the top
        the partition's layout as well
-     - ``finish-part``, ``finish-top``
+     - ``skip-part``, ``skip-top``
    * - ``LEVEL/LEVEL.v``
      - final netlist without fill cells, in which the top instantiates
        ``bp_partition`` as a module it does not define
-     - ``finish-part``, ``finish-top``
+     - ``skip-part``, ``skip-top``
    * - ``LEVEL/LEVEL.lef``
      - abstract, with every layer that the level uses blocked over its
        outline
-     - ``views-part``, ``views-top``
+     - ``skip-part``, ``views-top``
    * - ``LEVEL/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at each corner, each written in a session with that
        corner alone
-     - ``views-part``, ``views-top``
+     - ``skip-part``, ``views-top``
    * - ``LEVEL/LEVEL_slow_rc.spef``, ``LEVEL_typ_rc.spef``,
        ``LEVEL_fast_rc.spef``
      - extracted parasitics of each corner
-     - ``views-part``, ``views-top``
+     - ``skip-part``, ``views-top``
    * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
      - stand-alone constraints of the functional and the scan shift mode,
        125 MHz grade
@@ -207,10 +213,11 @@ the line below:
 Checks
 ------
 
-The package passed these checks on runs r31 (bp_partition) and r32
-(rata_bp), built from a fresh clone at commit 7495f8b, the release of
-version 1.3. The 133 MHz grade's sign-off runs are open on testbench items
-alone (release notes, version 1.3).
+The package passed these checks on the layouts of release 1.4, the
+partition's ECO on run r31 (``build/bp_partition_read_skip``) and the top of
+run r32 with it (``build/rata_bp_read_skip``), in the clean sign-off run of
+the release (release notes, version 1.4). As in release 1.3, the 133 MHz
+grade's sign-off runs are open on testbench items alone.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +227,14 @@ alone (release notes, version 1.3).
      - Command
      - Result
    * - Sign-off, whole runs at both levels, 125 MHz
-     - ``signoff run signoff/bp_partition_sram_idle.toml``,
-       ``signoff run signoff/rata_bp_sram_idle.toml``
+     - ``signoff run signoff/bp_partition_read_skip.toml``,
+       ``signoff run signoff/rata_bp_read_skip.toml``
      - SIGNOFF PASS at both levels
    * - Sign-off, whole runs at both levels, 133 MHz
-     - ``signoff run signoff/bp_partition_133.toml``,
-       ``signoff run signoff/rata_bp_133.toml``
-     - SIGNOFF OPEN at both levels, with every timing, power, drop, layout
-       and design rule check passing
+     - ``signoff run signoff/bp_partition_read_skip_133.toml``,
+       ``signoff run signoff/rata_bp_read_skip_133.toml``
+     - SIGNOFF OPEN at both levels, with every timing, power, drop, layout,
+       frozen and design rule check passing
    * - Hand-off package
      - ``make check-handoff``
      - every file present and none unlisted, each SDC of both grades read
@@ -237,10 +244,12 @@ alone (release notes, version 1.3).
    * - Approved cells
      - ``make check-cells``
      - no instance outside the approved list in the synthesized and final
-       netlists of both levels and both releases
+       netlists of both levels in releases 1.1, 1.2 and 1.4
    * - Equivalence
-     - ``make equiv-bp_partition_sram_idle equiv-rata_bp_sram_idle``
-     - the final netlist of each level proved equal to the RTL of release 1.2
+     - ``make equiv-bp_partition_read_skip equiv-rata_bp_read_skip``
+     - the partition's 1.2 netlist first found NOT-EQUIVALENT to the RTL of
+       release 1.4, then the partition's final netlist and r32's top netlist
+       proved EQUIVALENT to it
    * - SRAM retention
      - ``make check-retention``
      - every word of the 21 SRAMs kept through a scan test

@@ -221,45 +221,53 @@ each partition draws the power of its own run.
      - 0.110% (1.32 mV)
      - 0.090% (1.08 mV)
      - 1.89%
-     - r31
+     - ``bp_partition_read_skip``
    * - ``rata_bp``, own grid
      - 1%
-     - 0.151% (1.81 mV)
+     - 0.125% (1.50 mV)
      - 0.122% (1.46 mV)
-     - 0.85%
-     - r32
+     - 0.87%
+     - ``rata_bp_read_skip``
    * - whole block
      - 3%
-     - 0.261% at most
+     - 0.235% at most
      - 0.212% at most
-     - 2.74%
+     - 2.76%
      -
    * - ``bp_partition``, 133 MHz
      - 2%
      - 0.117% (1.40 mV)
      - 0.095% (1.14 mV)
      - 1.88%
-     - ``bp_partition_133`` on r31
+     - ``bp_partition_read_skip_133``
    * - ``rata_bp``, own grid, 133 MHz
      - 1%
-     - 0.159% (1.91 mV)
+     - 0.132% (1.59 mV)
      - 0.129% (1.55 mV)
-     - 0.84%
-     - ``rata_bp_133`` on r32
+     - 0.87%
+     - ``rata_bp_read_skip_133``
    * - whole block, 133 MHz
      - 3%
-     - 0.276% at most
+     - 0.249% at most
      - 0.224% at most
-     - 2.72%
+     - 2.75%
      -
+
+The figures are those of release 1.4 (commit a0db9a1). The partition's worst drop stands at a leaf
+clock buffer among the lanes, away from the view SRAMs, so the skipped reads
+leave it unchanged. The top's ``VDD`` drop fell from 0.151% (0.159% at
+133 MHz) in release 1.3, because the partitions draw less current through
+its grid.
 
 Note that these figures hold the whole length of every TopMetal2 strap at the
 ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
 3,566.9 um long and 4.00 um wide, about 892 squares, or 12.9 ohm at the
 technology LEF's 0.0145 ohm per square. A current I drawn evenly along it drops
-I x 12.9 ohm / 8 at its middle. The r32 power spread evenly over the 22 ``VDD``
-straps is 9.9 mA each, which gives about 16 mV (1.3% of 1.20 V), more than the
-0.85% left in the top's share. The horizontal straps and rails below TopMetal2
+I x 12.9 ohm / 8 at its middle. The power of release 1.3 (261 mW) spread
+evenly over the 22 ``VDD`` straps is 9.9 mA each, which gives about 16 mV
+(1.3% of 1.20 V), more than the 0.85% then left in the top's share. Release
+1.4's 185 mW gives 7.0 mA and about 11 mV (0.94%), still more than the 0.87%
+left. The horizontal straps and rails below TopMetal2
 carry part of that current, but no run has measured the block fed at the strap
 ends. You must analyse your grid and the block's straps together.
 
@@ -276,41 +284,48 @@ Power on the workload
      - Leakage (mW)
      - Run
    * - ``bp_partition``, each
-     - 49.78
-     - 29.04
+     - 30.82
+     - 10.02
      - 4.46
      - 0.005
-     - r31
+     - ``bp_partition_read_skip``
    * - ``rata_bp``, own cells and SRAMs
      - 62.00
      - 18.24
      - 8.78
      - 0.009
-     - r32
+     - ``rata_bp_read_skip`` on r32
    * - ``rata_bp``, whole block
-     - 261.12
-     - 134.40
-     - 26.60
+     - 185.28
+     - 58.32
+     - 26.62
      - 0.03
-     - r31, r32
+     - both of the above
    * - ``bp_partition``, each, 133 MHz
-     - 52.60
-     - 30.64
+     - 32.58
+     - 10.56
      - 4.73
      - 0.005
-     - ``bp_partition_133`` on r31
+     - ``bp_partition_read_skip_133``
    * - ``rata_bp``, own cells and SRAMs, 133 MHz
      - 65.78
      - 19.25
      - 9.36
      - 0.009
-     - ``rata_bp_133`` on r32
+     - ``rata_bp_read_skip_133`` on r32
    * - ``rata_bp``, whole block, 133 MHz
-     - 276.19
-     - 141.81
-     - 28.27
+     - 196.10
+     - 61.47
+     - 28.29
      - 0.03
-     - ``bp_partition_133``, ``rata_bp_133``
+     - both of the above
+
+The figures are those of release 1.4 (commit a0db9a1). From release 1.4 on each view SRAM holds back a
+read whose word its macro already holds, and 70.4% of the view reads are
+skipped on the workload (specification, section "Held view reads"). Release
+1.3 drew 49.78 mW a partition and 261.12 mW in all at 125 MHz, and 52.60 and
+276.19 mW at 133 MHz, with 29.04 and 30.64 mW in a partition's view SRAMs.
+Logic and clock power did not change by more than 0.05 mW a partition.
 
 The workload is the testbench's ``workload`` run at the typical corner with
 ``clk`` at 8 ns, or at 7.5 ns for the 133 MHz grade, whose power is 5.8%
@@ -775,7 +790,11 @@ items open.
   edge in the testbench's ``core_reset`` run at 7.5 ns, so its bench, gate
   simulation, coverage, mutant and planted fault checks are open at both
   levels. The project's simulator passes that run at 7.5 ns on the RTL and on
-  both netlists (runs/closure_1_3.rst).
+  both netlists. This holds for release 1.3 and again for release 1.4
+  (runs/closure_1_3.rst, runs/closure_1_4.rst).
+- No testbench run depends on the ``~wen`` and ``~request_wen`` terms of the
+  view SRAMs' skip condition (release 1.4), because writes always go to the
+  loading half. Only the equivalence proofs cover them.
 
 - Electromigration. The drop analysis writes the current of every supply
   segment, but no run judged current density, on the supply or on signals.

@@ -410,6 +410,14 @@ because the APB slave's registers also hold the last scan pattern. Enter test
 mode the other way round: raise ``test_mode`` only while ``clk`` is stopped
 low.
 
+From release 1.4 on each view SRAM has one more request register,
+``request_skip``, which holds back a read of the word that the macro already
+holds (specification, section "Held view reads"). It is a scan flip-flop in
+the chain just ahead of ``request_men``, and its content does not matter in
+test mode, because ``test_mode`` holds ``A_MEN`` low whatever it holds. The
+first rising edge of ``clk`` after the restart, with the core in reset, clears
+it with ``request_men``, so the first read after a scan test is issued.
+
 While ``test_mode`` is 1 the three reset synchronisers are bypassed, so both
 domains are out of reset whatever ``rst_n`` and ``apb_presetn`` do. Asserting
 either reset in test mode changes no register. A reset that is low when

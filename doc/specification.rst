@@ -319,6 +319,67 @@ gate to ``A_MEN``, is a half-cycle path like the others, and the flow's timer
 reads 1.6 to 2.7 ns of setup slack on it at the slow corner
 (``runs/sram_idle.rst``).
 
+Held view reads
+---------------
+
+From release 1.4 on, a view SRAM does not read again a word that its macro
+already holds. Each view SRAM wrapper has one more request register, loaded
+on the rising edge of ``clk`` with the others:
+
+.. code-block:: systemverilog
+
+   request_skip <= men & ~wen & request_men & ~request_wen & (addr == request_addr);
+   A_MEN = request_men & ~request_skip & ~test_mode
+
+A read is skipped only when the access in flight is a read request of the same
+9-bit address, buffer-half bit included. The kit's model holds ``A_DOUT`` while
+``A_MEN`` is low, so a skipped read leaves at the macro's output the word of
+the last issued read. That word is the one at ``request_addr``, by induction
+over a run of skipped reads: the run starts with an issued read of that
+address, and every skip in it repeats the address. A write, an idle cycle or a
+new address ends the run, because the condition needs a read request both in
+flight and next, so the next read is issued. The capture registers at the
+macro's pins then take the same word as an issued read would give, in the same
+cycle, and ``dout`` is the same cycle for cycle. The read data path, its
+latency and every port are unchanged.
+
+The skip is a parameter of ``bp_sram_512x64``, ``SKIP_HELD_READS``, which is
+off by default and set only in ``bp_view_store``. The band banks share the
+wrapper but can read one address on several cycles in a row, for example at
+the pixels of angle 0 along a row, so they keep every read, and the top's logic
+is that of release 1.2.
+
+``request_skip`` has no reset, like the other request registers. In reset
+every tag is invalid, so ``men`` is 0 and the first rising edge clears both
+``request_men`` and ``request_skip``. This is the exit order of test mode given
+above. While ``test_mode`` is 1 the macro stays idle whatever the chains shift
+into ``request_skip``, which is a scan flip-flop next to ``request_men`` in its
+chain.
+
+Writes always go to the loading half, and reads to the other half, so no read
+in ordinary operation meets a write of its own address. The ``~wen`` and
+``~request_wen`` terms guard that case, and no testbench run depends on them.
+
+Skip rate
+~~~~~~~~~
+
+All lanes use the same angle offset k in a cycle, and k advances by one a
+cycle, so the sample index t = r cos(kΔ) + 255.5 moves by r·Δ·|sin(kΔ)| a
+cycle, 2/π·r·Δ on average: 0.51 samples at band 32 (radius 129.5). An
+even-channel SRAM's word address is ceil(floor(t)/2) and an odd-channel SRAM's
+floor(floor(t)/2), so each changes once for every two samples that t crosses,
+on 25.3% of the read cycles at band 32. Each write slot falls between two reads
+of the same pair and forces one more issued read. At band 32 one view SRAM sees
+65,536 reads and 3,840 write slots inside compute, so about 16,600 reads follow
+a new word and about 2,900 follow a write slot, and about 70% of the reads are
+skipped. The testbench's ``workload`` run requests 65,728 reads of each view
+SRAM, 192 more than the count above, and the routed netlists issue
+19,473 to 19,492 of them: 70.4% are skipped (``make check-read-count``).
+
+On the kit's typical Liberty a read costs 68.9 pJ, a write 80.0 pJ and an idle
+cycle 0.35 pJ, so the view SRAMs of a partition fall from 29.0 mW to about
+10 mW on the workload, and the block from 261 mW to about 185 mW at 125 MHz.
+
 Size
 ----
 
@@ -564,3 +625,14 @@ added and the nets rerouted, and plants a fault that its test must catch.
 Release 1.2 is the first such change. It adds one ``sg13g2_nor2b_1`` beside the
 ``A_MEN`` pin of each SRAM (four in each partition, five at the top) and
 reroutes 11 nets in the partition and 62 at the top (``runs/sram_idle.rst``).
+
+Release 1.4 (commit a0db9a1) is the second, on the partition alone. ``eco/read_skip.patch``
+applies after the 1.2 patch to its own copy (``make skip-rtl``), and
+``flow/read_skip.tcl`` adds 18 cells for each view SRAM beside its request
+registers: nine XOR gates, three NOR3 gates, a NOR2 of the two write
+enables, two NAND3 gates and a NOR2 into the scan flip-flop ``request_skip``,
+which is clocked from ``request_men``'s leaf net and stitched just ahead of
+``request_men`` in its chain, and one ``sg13g2_nor2b_1`` that takes the skip
+out of the 1.2 enable. The stage reroutes 184 nets (``runs/read_skip.rst``).
+The top's routed database of release 1.2 is not edited, and its
+configurations read the new partition's views.

@@ -443,6 +443,18 @@ on the working tree just before that commit.
      - 0
      - 604,239
      - `SRAMs idle in test mode <sram_idle.rst>`_, `closure of release 1.2 <closure_1_2.rst>`_
+   * - 1.4 partition
+     - partition
+     - a0db9a1
+     - ECO on r31, GDS
+     - +0.496
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 272,160
+     - `view reads skipped when the word is held <read_skip.rst>`_,
+       `closure of release 1.4 <closure_1_4.rst>`_
 
 Release 1.3 made no layout run. It signs off r31 and r32 at a second speed
 grade, with ``clk`` at 7.5 ns, in the sign-off runs ``bp_partition_133`` and
@@ -450,3 +462,16 @@ grade, with ``clk`` at 7.5 ns, in the sign-off runs ``bp_partition_133`` and
 worst setup there is +0.173 ns in the partition and +0.112 ns at the top, and
 hold is unchanged. The partition budgets of that grade are derived in
 ``port_budgets_133.txt``, written by ``scripts/port_budgets.tcl``.
+
+Release 1.4 made one layout run, the 1.4 partition in
+``build/bp_partition_read_skip``. It is a functional ECO on r31's routed
+database before fill, in which each view SRAM holds back a read of the word
+that its macro already holds. The ECO adds 72 cells and reroutes 184 nets, and
+moves no cell of r31. The top's folder ``build/rata_bp_read_skip`` takes r32 as
+it stands, final DEF byte for byte, and merges it with the new partition's
+GDS. The record of the ECO is `view reads skipped when the word is held
+<read_skip.rst>`_. Both grades are signed off in ``bp_partition_read_skip``,
+``rata_bp_read_skip`` and their ``_133`` configurations (`closure of release
+1.4 <closure_1_4.rst>`_). The partition budgets of the 133 MHz grade are
+derived again on these layouts in ``port_budgets_133_read_skip.txt``, with the
+same budgets as ``port_budgets_133.txt`` and every figure within 14 ps.
