@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Version 1.4
+-----------
+
+Version 1.4 cuts the block's power on the workload by 29%. Each view SRAM
+holds back a read whose word its macro already holds, so 70.4% of the view
+reads are skipped, and the sixteen view SRAMs fall from 116.2 to 40.1 mW at
+125 MHz. It is built from commit a0db9a1. The change is a functional
+ECO on the routed 1.2 partition. The top's routed layout of release 1.2 is
+signed off as it stands with the new partition, so both grades still ship
+from one set of masks. One ``make signoff`` from a fresh clone rebuilt the
+1.1 layouts and the 1.2 ECO byte for byte, applied the 1.4 ECO, gave SIGNOFF
+PASS on both 125 MHz configurations and passed every project check, and
+``make release`` gave SIGNOFF PASS on them again (record "Closure of release
+1.4"). The 133 MHz configurations are open on sign-off's simulator, as in
+release 1.3.
+
+What changed
+~~~~~~~~~~~~
+
+- Each view SRAM wrapper has the scan flip-flop ``request_skip`` and drives
+  ``A_MEN = request_men & ~request_skip & ~test_mode``. A read is skipped
+  when the access in flight reads the same address, buffer half included,
+  and the capture registers at the macro's pins take the word it still
+  holds. ``dout`` is the same cycle for cycle, and no port, pin or latency
+  changes (specification, section "Held view reads").
+- The skip is the wrapper parameter ``SKIP_HELD_READS``, set only in the view
+  store, so the band banks and the cosine table keep every read and the top's
+  logic and layout are those of release 1.2.
+- The ECO adds 18 cells for each view SRAM, 72 in each partition, beside the
+  request registers, with every placed cell locked, and reroutes 184 nets.
+  Each partition's scan chains hold four more flip-flops, one next to each
+  view SRAM's ``request_men``.
+- New checks: ``make check-read-count`` (reads asked for and issued on the
+  workload, at least 65% skipped) and ``make clock-edge-probe`` (the lost
+  clock edge of sign-off's simulator at 7.5 ns). Three planted faults must
+  fail the testbench in every configuration of the release.
+- ``make signoff`` and ``make release`` judge release 1.4. ``make
+  signoff-1.3`` and ``make release-1.3`` judge the 1.2 layouts as release 1.3
+  did.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off at the typical corner on the testbench's ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 at 125 MHz
+     - 1.4 at 125 MHz
+     - 1.3 at 133 MHz
+     - 1.4 at 133 MHz
+   * - sign-off verdict, partition and top
+     - PASS, PASS
+     - PASS, PASS
+     - OPEN, OPEN ('tool:' rows)
+     - OPEN, OPEN (the same rows)
+   * - power, partition (mW)
+     - 49.78
+     - 30.82
+     - 52.60
+     - 32.58
+   * - view SRAMs of a partition (mW)
+     - 29.04
+     - 10.02
+     - 30.64
+     - 10.56
+   * - power, whole block (mW)
+     - 261.12
+     - 185.28
+     - 276.19
+     - 196.10
+   * - view reads skipped
+     - 0
+     - 70.4%
+     - 0
+     - 70.4%
+   * - static drop, partition and top's grid (``VDD``)
+     - 0.110%, 0.151%
+     - 0.110%, 0.125%
+     - 0.117%, 0.159%
+     - 0.117%, 0.132%
+   * - worst setup, partition and top (ns)
+     - +0.655, +0.612
+     - +0.655, +0.612
+     - +0.173, +0.112
+     - +0.172, +0.112
+   * - worst hold, partition and top (ns)
+     - +0.095, +0.126
+     - +0.095, +0.126
+     - +0.095, +0.126
+     - +0.095, +0.126
+
+No worst slack of any mode, corner or check moved by more than 10 ps. The new
+path into ``request_skip`` has +1.030 ns of setup at 8 ns and +0.530 ns at
+7.5 ns, and the enable's half-cycle path +2.283 and +2.033 ns. The band bank
+read still limits the 133 MHz grade.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+The 133 MHz grade stays open on the same items as in release 1.3. Sign-off's
+simulator loses the falling edge of ``clk`` at 992,377.5 ns in the
+``core_reset`` run at 7.5 ns, so the write slot of address 471 is lost in all
+sixteen view SRAMs and 20 pixels of band 32 differ. The project's simulator
+passes all twelve runs at 7.5 ns (``make check-bench-grade``).
+
+No testbench run depends on the ``~wen`` and ``~request_wen`` terms of the
+skip condition, because writes always go to the loading half. Only the
+equivalence proofs cover them.
+
 Version 1.3
 -----------
 
