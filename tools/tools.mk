@@ -59,8 +59,9 @@ define equivalence-job
 	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/$(3)/in/ref.found \
 	    -o $(EQUIV_ROOT)/$(1)/$(3)/in/ref.v $(RTL_$(1))
 	python3 scripts/equiv_netlist.py $(2) -o $(EQUIV_ROOT)/$(1)/$(3)/in/net.v \
-	    --top $(call level_of,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level_of,$(1))),--tie-partition-scan-inputs)
+	    --top $(call level_of,$(1)) --remove-output scan_out $(if $(EQUIV_TIE_$(call level_of,$(1))),--tie-partition-scan-inputs) $(4)
 	$(if $(EQUIV_TIE_$(call level_of,$(1))),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/$(3)/in/ref.v --tie-partition-scan-inputs)
+	$(if $(4),python3 scripts/equiv_netlist.py $(EQUIV_ROOT)/$(1)/$(3)/in/ref.v --top $(call level_of,$(1)) $(4))
 	cp -r $(BUILD)/$(1)/synth_stages $(EQUIV_ROOT)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
@@ -84,21 +85,31 @@ define equivalence-job
 endef
 
 # Equivalence of netlist $(2) of build folder $(1) with its RTL
+# An optional job name $(3) and netlist edits $(4), which both designs get
+# alike (--cut-pin drives a pin from a new input in both), follow.
 define check-equivalence
-	$(call equivalence-job,$(1),$(2),equiv)
-	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml
+	$(call equivalence-job,$(1),$(2),$(or $(3),equiv),$(4))
+	cd $(EQUIV_ROOT)/$(1)/$(or $(3),equiv) && $(EQUIV) --config job.yaml
 endef
 
 # The same proof on a netlist $(2) that must differ from the RTL of build
 # folder $(1): it passes only on the checker's verdict of a difference (exit 1),
 # never on a run that ends without an answer.
 define check-equivalence-differs
-	$(call equivalence-job,$(1),$(2),equiv_bad)
-	cd $(EQUIV_ROOT)/$(1)/equiv_bad && status=0 && { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; }; \
+	$(call equivalence-job,$(1),$(2),$(or $(3),equiv_bad),$(4))
+	cd $(EQUIV_ROOT)/$(1)/$(or $(3),equiv_bad) && status=0 && { $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; }; \
 	grep -h 'Verdict' equiv.log | tail -n 1; \
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' equiv.log; then \
 	    echo "$(1): $(2) differs from the RTL, as it must"; \
 	else echo "$(1): FAIL, $(2) was not found to differ (exit $$status)"; exit 1; fi
+endef
+
+# The first difference that job $(2) of build folder $(1) reports must be at
+# compare point $(3)
+define equivalence-difference-at
+	grep -qF 'difference for PO: $(3) ' $(EQUIV_ROOT)/$(1)/$(2)/equiv.log || \
+	    { echo "$(1): FAIL, job $(2) reports no difference at $(3)"; exit 1; }
+	@echo "$(1): job $(2) differs at $(3), as it must"
 endef
 
 # Simulation of a file list, for the project's own checks
