@@ -239,12 +239,20 @@ $(addprefix equiv-,$(ECO_LEVELS)): equiv-%: $(BUILD)/%/final.v $(BUILD)/%/synth.
 	$(call check-equivalence,$*,$(BUILD)/$*/final.v)
 
 # Release 1.4 changes the partition alone. Its netlist of release 1.2 must
-# differ from the patched RTL at the view SRAM enables, and the top's routed
-# netlist of release 1.2 must still equal the patched RTL.
+# differ from the patched RTL, and the top's routed netlist of release 1.2 must
+# still equal the patched RTL. The checker stops at the first difference, so a
+# second proof cuts the four view SRAM enables in both designs (each A_MEN pin
+# is driven from a new input) and must find the 1.2 netlist EQUIVALENT: the
+# change reaches nothing else. Its bad input cuts only three, and must differ
+# at the fourth.
+VIEW_ENABLE_CUTS = $(foreach pair,0 1,$(foreach side,even odd,--cut-pin '\u_store.g_pair[$(pair)].u_$(side).u_macro/A_MEN'))
 .PHONY: $(addprefix equiv-,$(SKIP_LEVELS))
 equiv-bp_partition_$(SKIP): $(BUILD)/bp_partition_$(SKIP)/final.v $(BUILD)/bp_partition_$(SKIP)/synth.v \
     $(BUILD)/bp_partition_$(ECO)/final.v
 	$(call check-equivalence-differs,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(ECO)/final.v)
+	$(call check-equivalence-differs,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(ECO)/final.v,equiv_cut_bad,$(wordlist 1,6,$(VIEW_ENABLE_CUTS)))
+	$(call equivalence-difference-at,bp_partition_$(SKIP),equiv_cut_bad,u_store.g_pair[1].u_odd.u_macro.A_MEN)
+	$(call check-equivalence,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(ECO)/final.v,equiv_cut,$(VIEW_ENABLE_CUTS))
 	$(call check-equivalence,bp_partition_$(SKIP),$(BUILD)/bp_partition_$(SKIP)/final.v)
 
 equiv-rata_bp_$(SKIP): $(BUILD)/rata_bp_$(SKIP)/final.v $(BUILD)/rata_bp_$(SKIP)/synth.v
@@ -394,6 +402,43 @@ check-read-count: $(SKIP_SRC)/patched $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/b
 	    --netlist $(BUILD)/bp_partition_$(SKIP)/final.v --work $(CHECKS_DIR)/read_count_$(GRADE) \
 	    --report $(CHECKS_DIR)/read_count_$(GRADE).txt
 
+# Power-grid current density
+# Reads the supply current files that sign-off's ir check writes for the four
+# configurations of release 1.4, and the supply wires and vias of the same
+# layouts by query of sign-off's database, against the technology LEF's
+# average current density limits. The partition's straps are bounded between
+# the top's crossings at each grade. The two small cases in tests/cases are
+# its bad inputs: a segment raised above its limit and a broken line.
+LAYOUT_QUERY_RUN ?= openroad -no_init -no_splash -exit
+FAST_SUPPLY = $(subst p,.,$(patsubst fast_%V_m40C,%,$(filter fast_%,$(CORNERS))))
+GRID_CONFIGS ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
+GRID_SEAMS ?= bp_partition_$(SKIP):rata_bp_$(SKIP) bp_partition_$(SKIP)_$(GRADE):rata_bp_$(SKIP)_$(GRADE)
+GRID_DIR = $(CHECKS_DIR)/grid_current
+GRID_RUN = python3 scripts/grid_current.py --lef $(TECH_LEF) --fast-supply $(FAST_SUPPLY)
+RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
+
+# check-grid-current-cases runs the bad inputs alone, on the partition layout
+# that GRID_CASE_ODB names (CI gives its own layout run's database).
+GRID_CASE_ODB ?= $(SIGNOFF_DIR)/bp_partition_$(SKIP)/layout/final.odb
+grid_shapes = ODB=$(1) OUT=$(2) $(LAYOUT_QUERY_RUN) scripts/grid_shapes.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; };
+
+.PHONY: check-grid-current check-grid-current-cases
+check-grid-current-cases:
+	@mkdir -p $(GRID_DIR)
+	$(call grid_shapes,$(GRID_CASE_ODB),$(GRID_DIR)/cases.shapes)
+	@$(call expect_fail,$(GRID_RUN) --config bp_partition_$(SKIP):tests/cases/grid_current_over/ir:$(GRID_DIR)/cases.shapes \
+	    --report $(GRID_DIR)/over.txt > $(GRID_DIR)/over.log,check-grid-current (segment above its limit))
+	grep 'worst ratio 1.5000' $(GRID_DIR)/over.log
+	@$(call expect_fail,$(GRID_RUN) --config bp_partition_$(SKIP):tests/cases/grid_current_broken/ir:$(GRID_DIR)/cases.shapes \
+	    --report $(GRID_DIR)/broken.txt > $(GRID_DIR)/broken.log,check-grid-current (broken line))
+	grep 'VSS.current.csv:22: line not understood' $(GRID_DIR)/broken.log
+
+check-grid-current: check-grid-current-cases
+	$(foreach config,$(GRID_CONFIGS),$(call grid_shapes,$(SIGNOFF_DIR)/$(config)/layout/final.odb,$(GRID_DIR)/$(config).shapes))
+	$(GRID_RUN) $(foreach config,$(GRID_CONFIGS),--config $(config):$(SIGNOFF_DIR)/$(config)/ir:$(GRID_DIR)/$(config).shapes) \
+	    $(addprefix --seam ,$(GRID_SEAMS)) --title "Power-grid current density, $(RUN_NAME)" \
+	    --report $(CHECKS_DIR)/grid_current.txt --json $(CHECKS_DIR)/grid_current.json | tail -n 8
+
 # Continuous integration and sign-off
 # A failing check of the project's own passes the run only while signoff/pending
 # names its key.
@@ -428,6 +473,8 @@ ci:
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
 	signoff run signoff/bp_partition_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
 	signoff run signoff/rata_bp_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
+	@echo "ci: bad inputs of the power-grid current density check"
+	$(MAKE) check-grid-current-cases GRID_CASE_ODB=$(CI_DIR)/bp_partition_layout/layout/final.odb
 	@echo "ci: approved cells and equivalence of the final netlists"
 	$(MAKE) check-cells CHECK_STAGES="synth final"
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
@@ -458,6 +505,8 @@ signoff: finish-part finish-top eco skip
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
+	$(if $(filter-out $(SIGNED),$(GRID_CONFIGS)),echo "check-grid-current: not run, it judges the sign-off runs of $(GRID_CONFIGS)";, \
+	    $(MAKE) check-grid-current || status=1;) \
 	$(MAKE) flow-vs-signoff || status=1; \
 	$(MAKE) clock-edge-probe || status=1; \
 	exit $$status
@@ -477,7 +526,6 @@ clock-edge-probe: $(CHECKED_SRC)/patched
 # The flow's timer runs once more on sign-off's own extraction, which splits
 # each gap into the extraction's share and the timer's.
 .PHONY: flow-vs-signoff
-RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
 flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level)$(CHECKED).rst)
 
 $(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SIGNOFF_DIR)/%/report.json \

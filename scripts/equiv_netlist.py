@@ -50,6 +50,44 @@ def tie_partition_scan_inputs(text):
     return text, count
 
 
+# Cut the net at one pin of an instance of the top module
+# The pin is driven from a new input of the top instead, which both designs of
+# a proof get alike, so that the proof leaves out what drives that pin and
+# still compares everything that the pin drives.
+def cut_pin(text, top, spec, index):
+    instance, _, pin = spec.rpartition("/")
+    if not instance or not pin:
+        raise Failure(f"--cut-pin {spec}: give INSTANCE/PIN")
+    header = re.search(rf"^(module\s+{re.escape(top)}\s*\()(.*?)(\)\s*;)", text, re.M | re.S)
+    if not header:
+        raise Failure(f"no module {top}")
+    body_end = text.find("endmodule", header.end())
+    name = instance[1:] if instance.startswith("\\") else instance
+    matches = [match for match in re.finditer(rf"(?:\\{re.escape(name)}\s|\b{re.escape(name)}\b)\s*\(", text)
+               if header.end() < match.start() < body_end]
+    if len(matches) != 1:
+        raise Failure(f"--cut-pin {spec}: {len(matches)} instances named {instance} in module {top}")
+    start = matches[0].end()
+    connection = re.compile(rf"\.{re.escape(pin)}\s*\(").search(text, start)
+    if not connection:
+        raise Failure(f"--cut-pin {spec}: instance {instance} has no connection to pin {pin}")
+    depth, position = 1, connection.end()
+    while depth:
+        if position >= body_end:
+            raise Failure(f"--cut-pin {spec}: the connection of pin {pin} does not end")
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    # The instance's own port list ends at the first ');' after its start.
+    if text.find(");", start) < connection.start():
+        raise Failure(f"--cut-pin {spec}: pin {pin} is not a pin of instance {instance}")
+    port = f"cut_{index}"
+    driven = text[connection.end():position - 1].strip()
+    text = text[:connection.end()] + port + text[position - 1:]
+    text = text[:header.end(2)] + f", {port}" + text[header.end(2):header.end()] + f"\n  input {port};" + \
+        text[header.end():]
+    return text, driven
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="Verilog netlist or reference")
@@ -58,10 +96,12 @@ def main():
     parser.add_argument("--remove-output", metavar="PORT", help="output port to take off the top module")
     parser.add_argument("--tie-partition-scan-inputs", action="store_true",
                         help="tie every .scan_in({...}) connection to 0")
+    parser.add_argument("--cut-pin", action="append", default=[], metavar="INSTANCE/PIN",
+                        help="drive this pin of an instance of the top from a new input cut_N instead")
     args = parser.parse_args()
-    if args.remove_output and not args.top:
-        parser.error("--remove-output needs --top")
-    if not args.remove_output and not args.tie_partition_scan_inputs:
+    if (args.remove_output or args.cut_pin) and not args.top:
+        parser.error("--remove-output and --cut-pin need --top")
+    if not args.remove_output and not args.tie_partition_scan_inputs and not args.cut_pin:
         parser.error("no edit given")
     output = args.output or args.netlist
 
@@ -78,6 +118,9 @@ def main():
         if args.tie_partition_scan_inputs:
             text, count = tie_partition_scan_inputs(text)
             say(f"tied {count} partition scan inputs in {output}")
+        for index, spec in enumerate(args.cut_pin):
+            text, driven = cut_pin(text, args.top, spec, index)
+            say(f"cut {spec}: it was driven by {driven}, now by input cut_{index}")
     except Failure as failure:
         sys.exit(f"equiv_netlist: FAIL: {args.netlist}: {failure}")
 
