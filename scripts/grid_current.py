@@ -31,6 +31,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 # Coordinates are written in um with four decimals, the database unit is 0.5 nm.
 TOL = 0.0006
 BIN = 20.0
+# The vias under the feed pins must carry the level's power over its supply,
+# within the share that the drop leaves out (cells draw P/V at their own node).
+PIN_SUM_TOLERANCE = 0.01
 
 
 class Failure(Exception):
@@ -455,6 +458,59 @@ def seam_bound(part, top, info):
     return rows
 
 
+def spread_straps(part, top):
+    """Current of each of the top's highest-layer straps, split into the top's
+    own load and the partitions' load, first as the top's solve takes it
+    (each partition strap's share at one node), then with each partition's
+    load placed as the partition's own solve places it and sent to the
+    nearest crossing on its strap: an estimate, since current also reaches
+    farther crossings."""
+    shapes = top["shapes"]
+    straps = strap_currents(top)
+    part_straps = strap_currents(part)
+    instances = {name: inst for name, inst in shapes.insts.items() if inst["master"] == "bp_partition"}
+    table = {}
+    for net in NETS:
+        layer = straps[net]["layer"]
+        part_layer = part_straps[net]["layer"]
+        pins = [rect for rect, current in straps[net]["pins"]]
+        part_pins = [rect for (each, name), rects in shapes.rects.items() if each == net and name == part_layer
+                     for rect in rects if rect[4] == "block pin" and rect[5] in instances]
+        rows = [{"rect": rect, "solve": current, "own": 0.0, "part_solve": 0.0, "part_spread": 0.0}
+                for rect, current in straps[net]["pins"]]
+
+        def strap_of(x, y):
+            holders = [index for index, rect in enumerate(pins) if inside(rect, x, y)]
+            return holders[0] if len(holders) == 1 else None
+
+        crossings = [via for via in top["vias"] if via["net"] == net and via["top"] == layer]
+        for via in crossings:
+            index = strap_of(via["x"], via["y"])
+            if index is None:
+                continue
+            if via["bottom"] == part_layer and any(inside(rect, via["x"], via["y"]) for rect in part_pins):
+                rows[index]["part_solve"] += via["mA"]
+            else:
+                rows[index]["own"] += via["mA"]
+        loads = [via for via in part["vias"] if via["net"] == net and via["top"] == part_layer]
+        for name, inst in instances.items():
+            for rect, share in part_straps[net]["pins"]:
+                placed = (rect[0] + inst["x"], rect[1] + inst["y"], rect[2] + inst["x"], rect[3] + inst["y"])
+                upright = (rect[3] - rect[1]) >= (rect[2] - rect[0])
+                cross = [via for via in crossings if via["bottom"] == part_layer and inside(placed, via["x"], via["y"])]
+                for load in loads:
+                    if not inside(rect, load["x"], load["y"]):
+                        continue
+                    x, y = load["x"] + inst["x"], load["y"] + inst["y"]
+                    nearest = min(cross, key=lambda via: abs((via["y"] - y) if upright else (via["x"] - x)))
+                    index = strap_of(nearest["x"], nearest["y"])
+                    if index is None:
+                        raise Failure(f"{top['config']}: a crossing at ({nearest['x']}, {nearest['y']}) lies on no strap")
+                    rows[index]["part_spread"] += load["mA"]
+        table[net] = rows
+    return table
+
+
 def routing_order(layers, info):
     return {name: index for index, name in enumerate(layers)}
 
@@ -509,7 +565,7 @@ def write_report(results, seams, layers, info, fast_supply, out, title):
             lines.append(f"Problems ({len(result['problems'])}):")
             lines.extend(f"  {problem}" for problem in result["problems"][:50])
             lines.append("")
-    for part, top, rows in seams:
+    for part, top, rows, spread in seams:
         lines.append(f"Seam: {part['config']} straps between the crossings of {top['config']}")
         lines.append("-" * len(lines[-1]))
         lines.append("Span load: the partition's current hung on the worst span between two crossings or beyond "
@@ -526,6 +582,26 @@ def write_report(results, seams, layers, info, fast_supply, out, title):
         lines.append(f"Worst span ratio {worst['ratio']:.4f} ({worst['instance']} {worst['net']} at x {worst['x']:.2f}, "
                      f"{worst['ratio'] * top['scale']:.4f} at {fast_supply:.2f} V); whole-strap ratio "
                      f"{whole['whole_ratio']:.4f}.")
+        lines.append("")
+        lines.append(f"Straps of {top['config']}: the top's own load and the partitions' load, as the top's solve "
+                     f"takes it and as the partition's solve spreads it (sent to the nearest crossing; an estimate)")
+        lines.append("One end: the larger of the two figures over the strap's width and its layer's limit, the "
+                     "density at the feed of a strap fed from one end alone.")
+        lines.append(f"{'net':4} {'y0':>8} {'y1':>8} {'solve mA':>9} {'own mA':>8} {'part mA':>8} {'spread mA':>9} "
+                     f"{'estimate':>9} {'one end':>8}")
+        for net in NETS:
+            limit = info[top["straps"][net]["layer"]]["limit"]
+            for row in sorted(spread[net], key=lambda row: (row["rect"][1], row["rect"][0])):
+                rect = row["rect"]
+                width = min(rect[2] - rect[0], rect[3] - rect[1])
+                one_end = max(row["solve"], row["own"] + row["part_spread"]) / width / limit
+                lines.append(f"{net:4} {rect[1]:8.2f} {rect[3]:8.2f} {row['solve']:9.4f} "
+                             f"{row['own']:8.4f} {row['part_solve']:8.4f} {row['part_spread']:9.4f} "
+                             f"{row['own'] + row['part_spread']:9.4f} {one_end:8.4f}")
+            lines.append(f"{net:4} {'all':>17} {sum(r['solve'] for r in spread[net]):9.4f} "
+                         f"{sum(r['own'] for r in spread[net]):8.4f} {sum(r['part_solve'] for r in spread[net]):8.4f} "
+                         f"{sum(r['part_spread'] for r in spread[net]):9.4f} "
+                         f"{sum(r['own'] + r['part_spread'] for r in spread[net]):9.4f}")
         lines.append("")
     text = "\n".join(lines) + "\n"
     if out:
@@ -570,7 +646,8 @@ def main():
             if part_name not in by_name or top_name not in by_name:
                 raise Failure(f"--seam {spec}: give two configurations of --config")
             seams.append((by_name[part_name], by_name[top_name],
-                          seam_bound(by_name[part_name], by_name[top_name], info)))
+                          seam_bound(by_name[part_name], by_name[top_name], info),
+                          spread_straps(by_name[part_name], by_name[top_name])))
     except Failure as failure:
         say(f"FAIL: {failure}")
         return 1
@@ -588,6 +665,12 @@ def main():
             json.dump(figures, handle, indent=1)
     status = 0
     for result in results:
+        for net in NETS:
+            total = sum(current for rect, current in result["straps"][net]["pins"])
+            if abs(total - result["net_mA"]) > PIN_SUM_TOLERANCE * result["net_mA"]:
+                say(f"FAIL: {result['config']}: the {net} pins take {total:.3f} mA, not the "
+                    f"{result['net_mA']:.3f} mA of the level's power over its supply")
+                status = 1
         if result["problems"]:
             say(f"FAIL: {result['config']}: {len(result['problems'])} segments could not be judged")
             status = 1
@@ -601,7 +684,7 @@ def main():
         else:
             say(f"{result['config']}: worst ratio {result['worst']:.4f}, "
                 f"{result['worst'] * result['scale']:.4f} at {args.fast_supply:.2f} V")
-    for part, top, rows in seams:
+    for part, top, rows, spread in seams:
         worst = max(row["ratio"] for row in rows)
         if worst * top["scale"] > 1:
             say(f"FAIL: seam {part['config']} in {top['config']}: span ratio {worst:.4f} is above 1")
