@@ -505,7 +505,7 @@ signoff: finish-part finish-top eco skip
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
-	$(if $(filter-out $(SIGNED),$(GRID_CONFIGS)),echo "check-grid-current: not run, it judges the sign-off runs of $(GRID_CONFIGS)";, \
+	$(if $(filter-out $(SIGNED),$(GRID_CONFIGS)),echo "check-grid-current: not run; it judges the sign-off runs of $(GRID_CONFIGS)";, \
 	    $(MAKE) check-grid-current || status=1;) \
 	$(MAKE) flow-vs-signoff || status=1; \
 	$(MAKE) clock-edge-probe || status=1; \
