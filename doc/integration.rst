@@ -335,6 +335,362 @@ whole slice repeats this band after band, so the figure is the block's average
 power while it reconstructs. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
+Supply currents and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off feeds each supply net over the block pins of its highest layer, the
+whole length of each of the top's TopMetal2 straps (22 ``VDD`` and 23
+``VSS``, 4.00 um wide, 3,566.9 um long, 75.60 um apart), at the ideal
+supply, and solves the grid at the workload's average power at the typical
+corner. The figures below come from that solve, in the clean run at commit
+2a777ad (``runs/grid_current.rst``). ``VDD`` and ``VSS`` carry the same
+current.
+
+.. list-table:: Average current on the workload, each supply net
+   :header-rows: 1
+
+   * - Level
+     - 125 MHz
+     - 133 MHz
+     - Run
+   * - ``bp_partition``, each
+     - 25.68 mA
+     - 27.15 mA
+     - ``bp_partition_read_skip``, ``_133``
+   * - ``rata_bp``, top's own cells and SRAMs
+     - 51.67 mA
+     - 54.82 mA
+     - ``rata_bp_read_skip``, ``_133``
+   * - ``rata_bp``, whole block
+     - 154.40 mA
+     - 163.42 mA
+     - ``rata_bp_read_skip``, ``_133``
+
+Scaled to the fast corner's 1.32 V, where the current at a fixed clock rises
+about in proportion, the block draws about 170 mA (180 mA at 133 MHz).
+
+.. list-table:: Worst current density against the kit's limits (ratio)
+   :header-rows: 1
+
+   * - Level
+     - 125 MHz
+     - 133 MHz
+     - Scaled to 1.32 V, 133 MHz
+     - Where
+   * - ``bp_partition``
+     - 0.233
+     - 0.247
+     - 0.271
+     - Metal1, a cell's supply finger beside the east strap
+   * - ``rata_bp``
+     - 0.234
+     - 0.249
+     - 0.274
+     - Metal1, a cell's supply finger beside a band bank
+   * - partition straps between the top's crossings (bound)
+     - 0.011
+     - 0.012
+     - 0.013
+     - TopMetal1, ``VSS``
+
+The current that each TopMetal2 strap takes in the solve is its feed current
+from the SoC. The solve takes each partition's current at one node of each
+partition strap, near y = 630 um, so the straps at y = 584 and 660 um (``VDD``)
+and 622 um (``VSS``) take most of the partitions' current there. The spread
+column places each partition's load as the partition's own solve places it,
+sent to the nearest crossing, and is an estimate of the real share; the
+north straps (y above 1,260 um) serve the top's own cells alone and are the
+same in both columns.
+
+.. list-table:: Current of each TopMetal2 strap (mA)
+   :header-rows: 1
+
+   * - Net
+     - y (um)
+     - 125 MHz, solve
+     - 125 MHz, spread
+     - 133 MHz, solve
+     - 133 MHz, spread
+   * - VDD
+     - 53.18 to 57.18
+     - 0.15
+     - 2.92
+     - 0.16
+     - 3.08
+   * - VDD
+     - 128.78 to 132.78
+     - 0.25
+     - 3.34
+     - 0.26
+     - 3.51
+   * - VDD
+     - 204.38 to 208.38
+     - 0.51
+     - 8.21
+     - 0.54
+     - 8.67
+   * - VDD
+     - 279.98 to 283.98
+     - 1.11
+     - 9.82
+     - 1.18
+     - 10.36
+   * - VDD
+     - 355.58 to 359.58
+     - 2.44
+     - 11.71
+     - 2.58
+     - 12.38
+   * - VDD
+     - 431.18 to 435.18
+     - 5.37
+     - 9.36
+     - 5.68
+     - 9.91
+   * - VDD
+     - 506.78 to 510.78
+     - 11.82
+     - 2.26
+     - 12.50
+     - 2.38
+   * - VDD
+     - 582.38 to 586.38
+     - 26.03
+     - 2.45
+     - 27.52
+     - 2.58
+   * - VDD
+     - 657.98 to 661.98
+     - 30.05
+     - 2.58
+     - 31.76
+     - 2.72
+   * - VDD
+     - 733.58 to 737.58
+     - 13.65
+     - 2.34
+     - 14.43
+     - 2.47
+   * - VDD
+     - 809.18 to 813.18
+     - 6.20
+     - 7.81
+     - 6.56
+     - 8.27
+   * - VDD
+     - 884.78 to 888.78
+     - 2.82
+     - 11.34
+     - 2.98
+     - 11.99
+   * - VDD
+     - 960.38 to 964.38
+     - 1.29
+     - 11.41
+     - 1.37
+     - 12.07
+   * - VDD
+     - 1035.98 to 1039.98
+     - 0.62
+     - 9.06
+     - 0.65
+     - 9.65
+   * - VDD
+     - 1111.58 to 1115.58
+     - 0.34
+     - 4.61
+     - 0.36
+     - 4.86
+   * - VDD
+     - 1187.18 to 1191.18
+     - 0.29
+     - 3.72
+     - 0.30
+     - 3.93
+   * - VDD
+     - 1262.78 to 1266.78
+     - 7.78
+     - 7.78
+     - 8.26
+     - 8.26
+   * - VDD
+     - 1338.38 to 1342.38
+     - 8.99
+     - 8.99
+     - 9.55
+     - 9.55
+   * - VDD
+     - 1413.98 to 1417.98
+     - 9.43
+     - 9.43
+     - 10.02
+     - 10.02
+   * - VDD
+     - 1489.58 to 1493.58
+     - 9.42
+     - 9.42
+     - 10.00
+     - 10.00
+   * - VDD
+     - 1565.18 to 1569.18
+     - 8.16
+     - 8.16
+     - 8.64
+     - 8.64
+   * - VDD
+     - 1640.78 to 1644.78
+     - 7.68
+     - 7.68
+     - 8.12
+     - 8.12
+   * - VSS
+     - 15.38 to 19.38
+     - 1.61
+     - 1.37
+     - 1.70
+     - 1.45
+   * - VSS
+     - 90.98 to 94.98
+     - 2.66
+     - 5.34
+     - 2.81
+     - 5.62
+   * - VSS
+     - 166.58 to 170.58
+     - 2.20
+     - 3.13
+     - 2.32
+     - 3.31
+   * - VSS
+     - 242.18 to 246.18
+     - 0.57
+     - 9.71
+     - 0.60
+     - 10.26
+   * - VSS
+     - 317.78 to 321.78
+     - 1.25
+     - 11.23
+     - 1.33
+     - 11.85
+   * - VSS
+     - 393.38 to 397.38
+     - 2.76
+     - 10.93
+     - 2.92
+     - 11.59
+   * - VSS
+     - 468.98 to 472.98
+     - 6.89
+     - 2.59
+     - 7.28
+     - 2.73
+   * - VSS
+     - 544.58 to 548.58
+     - 14.73
+     - 4.85
+     - 15.57
+     - 5.11
+   * - VSS
+     - 620.18 to 624.18
+     - 32.23
+     - 2.04
+     - 34.07
+     - 2.15
+   * - VSS
+     - 695.78 to 699.78
+     - 17.24
+     - 3.99
+     - 18.22
+     - 4.20
+   * - VSS
+     - 771.38 to 775.38
+     - 8.06
+     - 3.22
+     - 8.52
+     - 3.39
+   * - VSS
+     - 846.98 to 850.98
+     - 3.25
+     - 10.85
+     - 3.43
+     - 11.50
+   * - VSS
+     - 922.58 to 926.58
+     - 1.48
+     - 10.83
+     - 1.57
+     - 11.45
+   * - VSS
+     - 998.18 to 1002.18
+     - 0.69
+     - 11.35
+     - 0.73
+     - 12.05
+   * - VSS
+     - 1073.78 to 1077.78
+     - 2.15
+     - 4.26
+     - 2.28
+     - 4.52
+   * - VSS
+     - 1149.38 to 1153.38
+     - 3.21
+     - 5.03
+     - 3.40
+     - 5.31
+   * - VSS
+     - 1224.98 to 1228.98
+     - 2.06
+     - 2.33
+     - 2.18
+     - 2.45
+   * - VSS
+     - 1300.58 to 1304.58
+     - 10.44
+     - 10.44
+     - 11.09
+     - 11.09
+   * - VSS
+     - 1376.18 to 1380.18
+     - 10.01
+     - 10.01
+     - 10.64
+     - 10.64
+   * - VSS
+     - 1451.78 to 1455.78
+     - 9.39
+     - 9.39
+     - 9.98
+     - 9.98
+   * - VSS
+     - 1527.38 to 1531.38
+     - 7.97
+     - 7.97
+     - 8.45
+     - 8.45
+   * - VSS
+     - 1602.98 to 1606.98
+     - 7.14
+     - 7.14
+     - 7.56
+     - 7.56
+   * - VSS
+     - 1678.58 to 1682.58
+     - 6.41
+     - 6.41
+     - 6.78
+     - 6.78
+
+Size your grid to deliver the solve's figure to each strap, since it is the
+larger for the straps that matter. Fed from one end alone, the worst strap
+(``VSS`` at y = 622 um) would carry 32.2 mA (34.1 mA at 133 MHz) at its
+feed, 0.50 of TopMetal2's 16 mA/um over 4.00 um (0.53, or 0.59 at 1.32 V);
+fed from both ends, half that. The TopVia2 vias under the straps reach
+0.037 of their limit (0.040 at 133 MHz). These figures do not include your
+grid's own drop or current, nor dynamic drop, and the block was not solved
+fed at its strap ends (section "IR drop").
+
 Clocks
 ------
 
@@ -796,8 +1152,11 @@ items open.
   view SRAMs' skip condition (release 1.4), because writes always go to the
   loading half. Only the equivalence proofs cover them.
 
-- Electromigration. The drop analysis writes the current of every supply
-  segment, but no run judged current density, on the supply or on signals.
+- Electromigration of signal and clock nets. The supply grid's current
+  density was judged at the workload's average current against the LEF's
+  average DC limits (see `Supply currents and current density`_), but the
+  kit's LEF gives no RMS or peak limit, and no run judged signal or clock
+  nets. The current at 1.32 V is scaled from the 1.20 V solve, not solved.
 - Dynamic IR drop. Only the static drop at the workload's average power was
   measured, with each level's pins held ideal (see `IR drop`_).
 - Crosstalk and signal integrity. Timing reads the extracted coupling

@@ -475,3 +475,10 @@ GDS. The record of the ECO is `view reads skipped when the word is held
 1.4 <closure_1_4.rst>`_). The partition budgets of the 133 MHz grade are
 derived again on these layouts in ``port_budgets_133_read_skip.txt``, with the
 same budgets as ``port_budgets_133.txt`` and every figure within 14 ps.
+
+The power grid's current density was judged after release 1.4, with no
+layout run: ``make check-grid-current`` reads the supply current files of the
+four 1.4 sign-off runs and the layouts' supply wires and vias, against the
+technology LEF's limits. No segment is over its limit (worst 0.249 at
+133 MHz), so no layout changed (`power-grid current density of release 1.4
+<grid_current.rst>`_).

@@ -216,7 +216,9 @@ What was not checked
   skip condition. Only the equivalence proofs cover them.
 - The equivalence checker stops at the first difference of the 1.2 partition
   netlist, so it does not show that the netlist differs from the 1.4 RTL at
-  exactly the four view SRAM enables.
+  exactly the four view SRAM enables. (Shown after the release, at commit
+  2a777ad, by a proof that cuts the four enables: ``runs/grid_current.rst``.)
 - Capture at the functional clocks with ``test_mode`` at 1 is still not timed.
 - Electromigration, dynamic IR drop, crosstalk and metal density remain
-  unchecked at both grades.
+  unchecked at both grades. (The supply grid's current density was judged
+  after the release, at commit 2a777ad: ``runs/grid_current.rst``.)

@@ -222,7 +222,9 @@ stops at its first difference, ``u_store.g_pair[0].u_even.u_macro.A_MEN``,
 and its diagnosis names one of the four enables
 (``u_store.g_pair[1].u_even.u_macro.A_MEN``) with the 1.2 enable gate as the
 suspect. It does not list all four, so that the 1.2 netlist differs at exactly
-the four view SRAM enables and nowhere else is not shown by the checker. The
+the four view SRAM enables and nowhere else is not shown by the checker.
+A later proof that cuts the four enables in both designs shows it
+(``runs/grid_current.rst``, section "The four view SRAM enables"). The
 top's proof of r32's netlist against the 1.4 RTL gives EQUIVALENT, and the
 top's final DEF is r32's byte for byte (``make check-start``).
 
