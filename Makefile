@@ -121,13 +121,19 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.md5
 	touch $@
 
 # Release under check
-# make signoff and the checks judge release 1.4 by default. Release 1.3 names
-# its own folders, sources, configurations and planted fault (signoff-1.3).
-CHECKED ?= _read_skip
+# make signoff and the checks judge release 1.5 by default: configurations and
+# the top's folder _wide_grid, the partition's folder, design descriptions and
+# synthesis netlists of release 1.4 (_read_skip), whose partition and RTL it
+# keeps. Releases 1.3 and 1.4 name their own (signoff-1.3, signoff-1.4).
+CHECKED ?= _wide_grid
+PART_CHECKED ?= $(patsubst _$(GRID),_$(SKIP),$(CHECKED))
+DESIGN_CHECKED ?= $(PART_CHECKED)
+DESIGN_GRADE ?= $(DESIGN_CHECKED)_133
 CHECKED_SRC ?= $(BUILD)/read_skip
 GRADE_CONFIG ?= $(CHECKED)_133
 BENCH_FAULTS ?= tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch
-PORT_BUDGETS ?= runs/port_budgets_133_read_skip.txt
+PORT_BUDGETS ?= runs/port_budgets_133$(PART_CHECKED).txt
+checked_folder = $(if $(filter bp_partition,$(1)),bp_partition$(PART_CHECKED),$(1)$(CHECKED))
 
 # Sources and views of the changed levels
 # Synthesis of the patched RTL gives the netlist that sign-off's equivalence
@@ -175,6 +181,55 @@ SYNTH_LIBS_rata_bp_$(SKIP) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition
 
 # Everything that the configurations of release 1.4 read
 skip: skip-rtl skip-part skip-top $(foreach level,$(SKIP_LEVELS),$(BUILD)/$(level)/synth.v)
+
+# Release 1.5: the top's supply straps brought to the outline and widened
+# A metal-only ECO on the routed top of release 1.4 (flow/finish.mk). The
+# partition of release 1.4 is not changed; its configurations judge it fed at
+# the top's crossings. Sign-off's feed points of each level are written from
+# the layouts by query (scripts/grid_sources.py) into build/grid_sources, which
+# the configurations include:
+# - _read_skip: release 1.4's layouts fed as their parents feed them, for the
+#   figures before the ECO, and the top fed from the west ends alone;
+# - _wide_grid: release 1.5's, whose straps must reach the outline.
+# Each file set is written only after two bad inputs were rejected: the 1.4
+# top's straps, which stop short of the outline, and the top's shapes with one
+# TopVia2 array on a partition pin taken away.
+GRID = wide_grid
+GRID_LEVELS = $(addsuffix _$(GRID),$(LEVELS))
+GRID_GRADE_LEVELS = $(addsuffix _133,$(GRID_LEVELS))
+GRID_SOURCES_DIR = $(BUILD)/grid_sources
+GRID_SOURCES = $(foreach change,_$(SKIP) _$(GRID),$(foreach level,$(LEVELS),$(GRID_SOURCES_DIR)/$(level)$(change).toml)) \
+    $(GRID_SOURCES_DIR)/rata_bp_$(SKIP)_west.toml
+SOURCES_RUN = python3 scripts/grid_sources.py
+grid_query = ODB=$(1) OUT=$(2) $(PNR_RUN) scripts/grid_shapes.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+.PHONY: grid grid-sources
+grid-sources: $(GRID_SOURCES)
+grid: skip grid-top grid-sources
+
+GRID_SOURCE_INPUTS = scripts/grid_shapes.tcl scripts/grid_sources.py $(BUILD)/bp_partition_$(SKIP)/8_final.odb \
+    $(BUILD)/rata_bp_$(SKIP)/8_final.odb $(BUILD)/rata_bp_$(GRID)/8_final.odb
+$(GRID_SOURCES_DIR)/sources.md5: $(GRID_SOURCE_INPUTS) FORCE
+	$(call stamp,$(GRID_SOURCE_INPUTS))
+
+$(GRID_SOURCES) &: $(GRID_SOURCES_DIR)/sources.md5
+	$(foreach folder,bp_partition_$(SKIP) rata_bp_$(SKIP) rata_bp_$(GRID),\
+	    $(call grid_query,$(BUILD)/$(folder)/8_final.odb,$(GRID_SOURCES_DIR)/$(folder).shapes);)
+	@$(call expect_fail,$(SOURCES_RUN) --top-shapes $(GRID_SOURCES_DIR)/rata_bp_$(SKIP).shapes --outline,grid-sources (straps short of the outline))
+	awk 'NR == FNR { if ($$1 == "ipin" && $$2 == "VSS" && $$3 == "TopMetal1" && $$9 == "u_part2") pins[++n] = $$4 " " $$5 " " $$6 " " $$7; next } \
+	    !dropped && $$1 == "via" && $$7 == "TopVia2" && $$2 == "VSS" { \
+	        for (i = 1; i <= n; i++) { split(pins[i], p, " "); if ($$3 >= p[1] && $$3 <= p[3] && $$4 >= p[2] && $$4 <= p[4]) { dropped = 1; next } } } \
+	    { print } END { if (!dropped) exit 1 }' $(GRID_SOURCES_DIR)/rata_bp_$(GRID).shapes $(GRID_SOURCES_DIR)/rata_bp_$(GRID).shapes \
+	    > $(GRID_SOURCES_DIR)/rata_bp_$(GRID)_missing_via.shapes
+	@$(call expect_fail,$(SOURCES_RUN) --top-shapes $(GRID_SOURCES_DIR)/rata_bp_$(GRID)_missing_via.shapes --outline \
+	    --part-out $(GRID_SOURCES_DIR)/missing_via.toml,grid-sources (a crossing without its via))
+	$(SOURCES_RUN) --top-shapes $(GRID_SOURCES_DIR)/rata_bp_$(SKIP).shapes --part-shapes $(GRID_SOURCES_DIR)/bp_partition_$(SKIP).shapes \
+	    --source $(BUILD)/rata_bp_$(SKIP)/8_final.odb --top-out $(GRID_SOURCES_DIR)/rata_bp_$(SKIP).toml \
+	    --part-out $(GRID_SOURCES_DIR)/bp_partition_$(SKIP).toml
+	$(SOURCES_RUN) --top-shapes $(GRID_SOURCES_DIR)/rata_bp_$(SKIP).shapes --ends west \
+	    --source $(BUILD)/rata_bp_$(SKIP)/8_final.odb --top-out $(GRID_SOURCES_DIR)/rata_bp_$(SKIP)_west.toml
+	$(SOURCES_RUN) --top-shapes $(GRID_SOURCES_DIR)/rata_bp_$(GRID).shapes --part-shapes $(GRID_SOURCES_DIR)/bp_partition_$(SKIP).shapes \
+	    --outline --source $(BUILD)/rata_bp_$(GRID)/8_final.odb --top-out $(GRID_SOURCES_DIR)/rata_bp_$(GRID).toml \
+	    --part-out $(GRID_SOURCES_DIR)/bp_partition_$(GRID).toml
 
 # The 133 MHz grade
 # Release 1.3 judges the layouts of release 1.2 at 7.5 ns, on the same build
@@ -265,6 +320,8 @@ bench:
 # Sign-off configurations
 validate:
 	$(foreach config,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS),signoff validate signoff/$(config).toml &&) true
+	$(MAKE) grid-sources
+	$(foreach config,$(GRID_LEVELS) $(GRID_GRADE_LEVELS) $(GRID_BEFORE_CONFIGS),signoff validate signoff/$(config).toml &&) true
 
 
 # Project checks beside sign-off
@@ -272,7 +329,7 @@ validate:
 # the design counts.
 CHECKS_DIR = $(BUILD)/checks
 SIGNOFF_DIR ?= $(BUILD)/signoff
-PART_DIR = $(BUILD)/bp_partition$(CHECKED)
+PART_DIR = $(BUILD)/bp_partition$(PART_CHECKED)
 TOP_DIR = $(BUILD)/rata_bp$(CHECKED)
 PART_VIEW_LEF = $(PART_DIR)/views/bp_partition.lef
 SCAN_RUN = python3 scripts/scan_shift_sim.py --simulator '$(SIM_BENCH)'
@@ -283,7 +340,7 @@ expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; els
     check-retention check-grade check-bench-grade check-read-count
 
 checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
-    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(CHECKED)),check-read-count)
+    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(PART_CHECKED)),check-read-count)
 
 # SRAM retention through scan test
 # Release 1.1 lets scan shift and capture write every SRAM, so its netlists
@@ -298,10 +355,14 @@ check-retention: $(BUILD)/bp_partition/final.v $(BUILD)/rata_bp/final.v $(PART_D
 # The 1.1 flow must still rebuild the layouts that were signed off as 1.1, the
 # 1.2 ECO those of 1.2, and release 1.4 must keep the top of 1.2.
 check-start: $(BUILD)/bp_partition/8_final.def $(BUILD)/rata_bp/8_final.def \
-    $(BUILD)/bp_partition_$(ECO)/8_final.def $(BUILD)/rata_bp_$(ECO)/8_final.def $(BUILD)/rata_bp_$(SKIP)/8_final.def
+    $(BUILD)/bp_partition_$(ECO)/8_final.def $(BUILD)/rata_bp_$(ECO)/8_final.def $(BUILD)/rata_bp_$(SKIP)/8_final.def \
+    $(BUILD)/rata_bp/final.v $(BUILD)/rata_bp_$(SKIP)/final.v
 	@$(call expect_fail,sed 's#build/#$(BUILD)/#' tests/checks/start_bad.md5 | md5sum --check --quiet -,check-start)
 	sed 's#build/#$(BUILD)/#' runs/start_1_1.md5 | md5sum --check -
 	sed 's#build/#$(BUILD)/#' runs/start_1_2.md5 | md5sum --check -
+	@$(call expect_fail,cmp -s $(BUILD)/rata_bp/final.v $(BUILD)/rata_bp_$(SKIP)/final.v,check-start (netlist of release 1.1))
+	$(if $(wildcard $(BUILD)/rata_bp_$(GRID)/final.v),cmp $(BUILD)/rata_bp_$(GRID)/final.v $(BUILD)/rata_bp_$(SKIP)/final.v \
+	    && echo "check-start: the grid ECO kept the top's netlist of release 1.4")
 
 check-model:
 	python3 model/rata_model.py --self-test
@@ -309,13 +370,14 @@ check-model:
 
 check-scan: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	@$(call expect_fail,$(SCAN_RUN) tests/checks/scan_bad.v --top scan_bad --chains 4 --tie rst_n=1 --work $(CHECKS_DIR)/scan_bad,check-scan)
-	$(SCAN_RUN) $(PART_DIR)/final.v --top bp_partition --chains 4 --design designs/bp_partition$(CHECKED).json --work $(CHECKS_DIR)/scan_part
-	$(SCAN_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --top rata_bp --chains 8 --design designs/rata_bp$(CHECKED).json --work $(CHECKS_DIR)/scan_top
+	$(SCAN_RUN) $(PART_DIR)/final.v --top bp_partition --chains 4 --design designs/bp_partition$(DESIGN_CHECKED).json --work $(CHECKS_DIR)/scan_part
+	$(SCAN_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --top rata_bp --chains 8 --design designs/rata_bp$(DESIGN_CHECKED).json --work $(CHECKS_DIR)/scan_top
 
-check-four-state: $(PART_DIR)/synth.v $(TOP_DIR)/synth.v
+TOP_SYNTH = $(BUILD)/rata_bp$(DESIGN_CHECKED)/synth.v
+check-four-state: $(PART_DIR)/synth.v $(TOP_SYNTH)
 	@$(call expect_fail,$(FOUR_STATE_RUN) --rtl tests/checks/four_state_bad.sv --work $(CHECKS_DIR)/four_state_bad,check-four-state)
-	$(FOUR_STATE_RUN) --design designs/rata_bp$(CHECKED).json --work $(CHECKS_DIR)/four_state_rtl
-	$(FOUR_STATE_RUN) --design designs/rata_bp$(CHECKED).json --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v --work $(CHECKS_DIR)/four_state_synth
+	$(FOUR_STATE_RUN) --design designs/rata_bp$(DESIGN_CHECKED).json --work $(CHECKS_DIR)/four_state_rtl
+	$(FOUR_STATE_RUN) --design designs/rata_bp$(DESIGN_CHECKED).json --netlist $(TOP_SYNTH) --netlist $(PART_DIR)/synth.v --work $(CHECKS_DIR)/four_state_synth
 
 FLAT_ENV = KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) SDC_FUNC=constraints/rata_bp.func.sdc SDC_SHIFT=constraints/rata_bp.shift.sdc
 # The figures step of each level writes the extraction that flat timing reads.
@@ -376,13 +438,13 @@ check-grade: $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/8_final.def $(TO
 # It stands in for sign-off's runs of the core_reset run at this grade, whose
 # simulator loses a falling edge of clk in it (runs/closure_1_3.rst). The
 # release's planted faults must fail it first.
-BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp$(GRADE_CONFIG).json \
+BENCH_RUN = python3 scripts/bench_runs.py --simulator '$(SIM_BENCH)' --design designs/rata_bp$(DESIGN_GRADE).json \
     --sources $(CHECKED_SRC)
-check-bench-grade: $(CHECKED_SRC)/patched $(PART_DIR)/synth.v $(TOP_DIR)/synth.v $(PART_DIR)/final.v $(TOP_DIR)/final.v
+check-bench-grade: $(CHECKED_SRC)/patched $(PART_DIR)/synth.v $(TOP_SYNTH) $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	@$(foreach fault,$(BENCH_FAULTS),$(call expect_fail,$(BENCH_RUN) --run test=core_reset --patch $(fault) \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_fault_$(basename $(notdir $(fault))),check-bench-grade);)
 	$(BENCH_RUN) --work $(CHECKS_DIR)/bench_$(GRADE)_rtl
-	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/synth.v --netlist $(PART_DIR)/synth.v \
+	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_SYNTH) --netlist $(PART_DIR)/synth.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_synth
 	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_final
@@ -411,8 +473,13 @@ check-read-count: $(SKIP_SRC)/patched $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/b
 # its bad inputs: a segment raised above its limit and a broken line.
 LAYOUT_QUERY_RUN ?= openroad -no_init -no_splash -exit
 FAST_SUPPLY = $(subst p,.,$(patsubst fast_%V_m40C,%,$(filter fast_%,$(CORNERS))))
-GRID_CONFIGS ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
-GRID_SEAMS ?= bp_partition_$(SKIP):rata_bp_$(SKIP) bp_partition_$(SKIP)_$(GRADE):rata_bp_$(SKIP)_$(GRADE)
+# Release 1.5 feeds each level as its parent does: the top at its strap ends,
+# the partition at the top's crossings, so that the partition's own solve
+# carries its straps' current between crossings, and the seam needs no bound.
+# Release 1.4's configurations (signoff-1.4) keep the bound.
+GRID_CONFIGS ?= $(GRID_LEVELS) $(GRID_GRADE_LEVELS)
+GRID_SEAMS ?=
+GRID_ENDS ?= rata_bp_$(GRID) rata_bp_$(GRID)_$(GRADE)
 GRID_DIR = $(CHECKS_DIR)/grid_current
 GRID_RUN = python3 scripts/grid_current.py --lef $(TECH_LEF) --fast-supply $(FAST_SUPPLY)
 RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
@@ -436,8 +503,18 @@ check-grid-current-cases:
 check-grid-current: check-grid-current-cases
 	$(foreach config,$(GRID_CONFIGS),$(call grid_shapes,$(SIGNOFF_DIR)/$(config)/layout/final.odb,$(GRID_DIR)/$(config).shapes))
 	$(GRID_RUN) $(foreach config,$(GRID_CONFIGS),--config $(config):$(SIGNOFF_DIR)/$(config)/ir:$(GRID_DIR)/$(config).shapes) \
-	    $(addprefix --seam ,$(GRID_SEAMS)) --title "Power-grid current density, $(RUN_NAME)" \
+	    $(addprefix --seam ,$(GRID_SEAMS)) $(addprefix --ends ,$(GRID_ENDS)) --title "Power-grid current density, $(RUN_NAME)" \
 	    --report $(CHECKS_DIR)/grid_current.txt --json $(CHECKS_DIR)/grid_current.json | tail -n 8
+
+# Documents
+# Every reStructuredText file of the repository renders with docutils without
+# an error or a warning. tests/checks/docs_bad.rst, with an undefined
+# substitution, must fail first.
+DOC_FILES = $(shell git ls-files '*.rst' 2>/dev/null || find . -name '*.rst' -not -path './build/*')
+.PHONY: check-docs
+check-docs:
+	@$(call expect_fail,python3 scripts/check_docs.py tests/checks/docs_bad.rst,check-docs)
+	python3 scripts/check_docs.py $(filter-out tests/checks/docs_bad.rst,$(DOC_FILES))
 
 # Continuous integration and sign-off
 # A failing check of the project's own passes the run only while signoff/pending
@@ -449,6 +526,8 @@ own_check = if $(2); then echo "$(1): passed"; elif grep -qs '^$(1)\b' signoff/p
 .PHONY: signoff release
 
 ci:
+	@echo "ci: documents"
+	$(MAKE) check-docs
 	@echo "ci: model and vectors"
 	$(MAKE) check-model
 	@echo "ci: testbench, coverage and mutants on the RTL"
@@ -465,14 +544,16 @@ ci:
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
 	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
-	@echo "ci: releases 1.2 and 1.4 on the routed layouts"
+	@echo "ci: releases 1.2, 1.4 and 1.5 on the routed layouts"
 	$(MAKE) eco-part eco-top
 	$(MAKE) skip-part skip-top
+	$(MAKE) grid-top grid-sources
 	@echo "ci: constraints and layout checks"
 	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
 	signoff run signoff/bp_partition_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
-	signoff run signoff/rata_bp_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
+	signoff run signoff/bp_partition_$(GRID).toml --only lock,design --out $(CI_DIR)/bp_partition_$(GRID)_function
+	signoff run signoff/rata_bp_$(GRID).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
 	@echo "ci: bad inputs of the power-grid current density check"
 	$(MAKE) check-grid-current-cases GRID_CASE_ODB=$(CI_DIR)/bp_partition_layout/layout/final.odb
 	@echo "ci: approved cells and equivalence of the final netlists"
@@ -490,18 +571,79 @@ ci:
 # release-1.3 judge the layouts of release 1.2 at both grades, as release 1.3
 # did; give SIGNED="bp_partition rata_bp" CHECKED= to judge the 1.1 layouts.
 SIGNOFF_FLAGS ?=
-SIGNED ?= $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)
+SIGNED ?= $(GRID_LEVELS) $(GRID_GRADE_LEVELS)
 RELEASE_1_3 = SIGNED="$(ECO_LEVELS) $(GRADE_LEVELS)" CHECKED=_$(ECO) CHECKED_SRC=$(ECO_SRC) GRADE_CONFIG=_$(GRADE) \
-    BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch PORT_BUDGETS=runs/port_budgets_133.txt
+    DESIGN_GRADE=_$(GRADE) BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch PORT_BUDGETS=runs/port_budgets_133.txt \
+    GRID_CONFIGS="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" GRID_BEFORE=
+RELEASE_1_4 = SIGNED="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" CHECKED=_$(SKIP) GRID_CONFIGS="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" \
+    GRID_SEAMS="bp_partition_$(SKIP):rata_bp_$(SKIP) bp_partition_$(SKIP)_$(GRADE):rata_bp_$(SKIP)_$(GRADE)" GRID_ENDS= GRID_BEFORE=
 
-.PHONY: signoff-1.3 release-1.3
+.PHONY: signoff-1.3 release-1.3 signoff-1.4 release-1.4
 signoff-1.3:
 	$(MAKE) signoff $(RELEASE_1_3)
 
 release-1.3:
 	$(MAKE) release $(RELEASE_1_3)
 
-signoff: finish-part finish-top eco skip
+signoff-1.4:
+	$(MAKE) signoff $(RELEASE_1_4)
+
+release-1.4:
+	$(MAKE) release $(RELEASE_1_4)
+
+# Drop before the grid ECO
+# Release 1.4's layouts, unchanged: as configured (every supply pin held at
+# the supply), fed as their parents feed them (the top at its present strap
+# ends, the partition at the top's crossings), and the top fed from its west
+# ends alone, as information. Runs of power and ir alone, each with its own
+# folder, four side by side; the partitions' runs go first into their own
+# sign-off folders, since the top counts each partition with its own run's
+# power, taken from a whole run (a partial run's power is not counted). The
+# partition of release 1.4 is judged in them as in release 1.4 (PASS at 125
+# MHz, OPEN on the 'tool:' rows at 133 MHz); grid-before does not judge their
+# verdicts. The one-end runs are over the top's share by design, so no run's
+# verdict is judged here: scripts/grid_feed.py reads every figure, fails on
+# one missing (its bad input leaves a run out), and applies the rule for
+# widening the straps to them.
+GRID_BEFORE ?= grid-before
+GRID_BEFORE_DIR = $(BUILD)/grid_before
+GRID_BEFORE_TOPS = rata_bp_$(SKIP) rata_bp_$(SKIP)_$(GRADE)
+GRID_BEFORE_CONFIGS = $(foreach grade,_ _$(GRADE)_,$(foreach level,$(LEVELS),$(level)_$(SKIP)$(grade)fed)) \
+    rata_bp_$(SKIP)_fed_west rata_bp_$(SKIP)_$(GRADE)_fed_west
+GRID_FEED_RUNS = $(foreach grade,_$(SKIP) _$(SKIP)_$(GRADE),bp_partition$(grade)=$(SIGNOFF_DIR)/bp_partition$(grade)) \
+    $(foreach config,$(GRID_BEFORE_TOPS) $(GRID_BEFORE_CONFIGS),$(config)=$(GRID_BEFORE_DIR)/$(config)) \
+    $(foreach config,$(GRID_LEVELS) $(GRID_GRADE_LEVELS),$(config)=$(SIGNOFF_DIR)/$(config))
+GRID_FEED_RUN = python3 scripts/grid_feed.py --strap-width $(GRID_OLD_WIDTH) --new-width $(GRID_STRAP_WIDTH)
+GRID_OLD_WIDTH = $(shell sed -n 's/^set top_strap_width //p' flow/settings_rata_bp.tcl)
+before_run = { signoff run signoff/$(1).toml --only power,ir --out $(2) > $(2).log 2>&1 || true; }
+partition_run = { signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) > $(GRID_BEFORE_DIR)/$(1).log 2>&1 || true; }
+.PHONY: grid-before
+grid-before: grid-sources
+	@mkdir -p $(GRID_BEFORE_DIR)
+	$(call partition_run,bp_partition_$(SKIP)) & $(call partition_run,bp_partition_$(SKIP)_$(GRADE)) & wait
+	$(foreach config,$(GRID_BEFORE_TOPS) $(GRID_BEFORE_CONFIGS),$(call before_run,$(config),$(GRID_BEFORE_DIR)/$(config)) &) wait
+	@$(call expect_fail,$(GRID_FEED_RUN) $(addprefix --run ,$(filter-out rata_bp_$(SKIP)_fed=%,$(GRID_FEED_RUNS))) \
+	    --out $(CHECKS_DIR)/grid_feed_bad.rst > $(CHECKS_DIR)/grid_feed_bad.log,grid-before (a run left out))
+	$(GRID_FEED_RUN) $(addprefix --run ,$(GRID_FEED_RUNS)) --title "Static drop by feed, $(RUN_NAME)" \
+	    --out $(CHECKS_DIR)/grid_feed.rst
+
+# Partition signals under the top's straps
+# The partition is extracted without the top's TopMetal2 above it. The bound
+# of each Metal5 net's capacitance to the straps over it
+# (scripts/strap_coupling.py) is added at its driver, and flat timing runs at
+# 7.5 ns on that extraction; scripts/flat_timing.tcl fails on any negative
+# slack, as in check-flat-timing.
+COUPLING_DIR = $(CHECKS_DIR)/strap_coupling
+.PHONY: strap-coupling
+strap-coupling: grid-sources $(PART_DIR)/8_final.def $(PART_DIR)/reports/8_final_figures.txt $(TOP_DIR)/reports/8_final_figures.txt
+	@mkdir -p $(COUPLING_DIR)
+	python3 scripts/strap_coupling.py --lef $(TECH_LEF) --def $(PART_DIR)/8_final.def --spef $(PART_DIR)/8_final.spef \
+	    --sources $(GRID_SOURCES_DIR)/bp_partition$(CHECKED).toml --strap-width $(GRID_STRAP_WIDTH) \
+	    --write-spef $(COUPLING_DIR)/bp_partition_loaded.spef | tee $(COUPLING_DIR)/strap_coupling.txt
+	$(GRADE_FLAT_ENV) PART_SPEF=$(COUPLING_DIR)/bp_partition_loaded.spef REPORT=$(COUPLING_DIR)/flat_timing_$(GRADE)_loaded.txt \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(COUPLING_DIR)/flat_timing.log 2>&1 || { tail -20 $(COUPLING_DIR)/flat_timing.log; exit 1; }
+
+signoff: finish-part finish-top eco skip grid
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
@@ -509,6 +651,7 @@ signoff: finish-part finish-top eco skip
 	    $(MAKE) check-grid-current || status=1;) \
 	$(MAKE) flow-vs-signoff || status=1; \
 	$(MAKE) clock-edge-probe || status=1; \
+	$(if $(GRID_BEFORE),$(MAKE) $(GRID_BEFORE) strap-coupling || status=1;) \
 	exit $$status
 
 # Clock edge probe in sign-off's simulator
@@ -528,17 +671,21 @@ clock-edge-probe: $(CHECKED_SRC)/patched
 .PHONY: flow-vs-signoff
 flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level)$(CHECKED).rst)
 
-$(CHECKS_DIR)/flow_vs_signoff_%.rst: $(BUILD)/%/reports/8_final_figures.txt $(SIGNOFF_DIR)/%/report.json \
-        scripts/clock_report.tcl scripts/flow_vs_signoff.py
+# The partition's configurations of release 1.5 judge the layout in its 1.4 folder.
+config_folder = $(if $(filter bp_partition_$(GRID)%,$(1)),bp_partition_$(SKIP),$(1))
+$(CHECKS_DIR)/flow_vs_signoff_%.rst: $$(BUILD)/$$(call config_folder,$$*)/reports/8_final_figures.txt \
+        $(SIGNOFF_DIR)/%/report.json scripts/clock_report.tcl scripts/flow_vs_signoff.py
 	@mkdir -p $(CHECKS_DIR)
-	$(call finish_stage,$*,8_final_signoff_wires,scripts/clock_report.tcl,STAGE=8_final \
-	    SIGNOFF_SPEF_DIR=$(SIGNOFF_DIR)/$*/parasitics REPORT=$(BUILD)/$*/reports/8_final_signoff_wires.txt)
-	python3 scripts/flow_vs_signoff.py --level $* --run "$(RUN_NAME)" --flow $(BUILD)/$*/reports/8_final_figures.txt \
-	    --flow-signoff-wires $(BUILD)/$*/reports/8_final_signoff_wires.txt --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
+	$(call finish_stage,$(call config_folder,$*),8_final_signoff_wires,scripts/clock_report.tcl,STAGE=8_final \
+	    SIGNOFF_SPEF_DIR=$(SIGNOFF_DIR)/$*/parasitics REPORT=$(BUILD)/$(call config_folder,$*)/reports/8_final_signoff_wires.txt)
+	python3 scripts/flow_vs_signoff.py --level $* --run "$(RUN_NAME)" \
+	    --flow $(BUILD)/$(call config_folder,$*)/reports/8_final_figures.txt \
+	    --flow-signoff-wires $(BUILD)/$(call config_folder,$*)/reports/8_final_signoff_wires.txt \
+	    --signoff $(SIGNOFF_DIR)/$*/report.json --out $@
 
 # Release bars at both levels, on the build that make signoff judged
 # Every configuration runs, and the target fails if any of them does.
-release: finish-part finish-top eco skip
+release: finish-part finish-top eco skip grid
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	exit $$status
@@ -554,7 +701,7 @@ pictures: $(PART_DIR)/reports/8_final.png $(TOP_DIR)/reports/8_final.png
 # Worst paths of each routed level
 # One session a corner: setup paths at the slow corner, hold paths at the fast.
 .PHONY: report-paths
-PATH_REPORTS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/$(level)$(CHECKED)/reports/worst_paths_$(corner).txt))
+PATH_REPORTS = $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(BUILD)/$(call checked_folder,$(level))/reports/worst_paths_$(corner).txt))
 report-paths: $(PATH_REPORTS)
 
 $(BUILD)/%/reports/worst_paths_slow.txt $(BUILD)/%/reports/worst_paths_fast.txt &: scripts/worst_paths.tcl \
@@ -578,12 +725,12 @@ views-top: $(call view_files,rata_bp$(CHECKED))
 # Package of each level
 # Files are renamed after their level, and the package holds only the scaled
 # extraction of each corner.
-HANDOFF_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/$(1)$(CHECKED)/views/$(1)_$(corner)_rc.spef)
-HANDOFF_VIEWS = $(call view_files,$(1)$(CHECKED)) $(call HANDOFF_SPEFS,$(1))
-HANDOFF_COPIED = $(BUILD)/$(1)$(CHECKED)/final.gds $(BUILD)/$(1)$(CHECKED)/final.v $(call HANDOFF_VIEWS,$(1))
+HANDOFF_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/$(call checked_folder,$(1))/views/$(1)_$(corner)_rc.spef)
+HANDOFF_VIEWS = $(call view_files,$(call checked_folder,$(1))) $(call HANDOFF_SPEFS,$(1))
+HANDOFF_COPIED = $(BUILD)/$(call checked_folder,$(1))/final.gds $(BUILD)/$(call checked_folder,$(1))/final.v $(call HANDOFF_VIEWS,$(1))
 HANDOFF_LEVEL = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).v $(notdir $(call HANDOFF_VIEWS,$(1))))
 HANDOFF_SDCS = $(foreach name,$(1) $(1)_$(GRADE),$(HANDOFF_DIR)/$(1)/$(name).func.sdc $(HANDOFF_DIR)/$(1)/$(name).shift.sdc)
-HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(call FINISH_COMMON,$(1)$(CHECKED)) $(BUILD)/$(1)$(CHECKED)/8_final.odb \
+HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(call FINISH_COMMON,$(call checked_folder,$(1))) $(BUILD)/$(call checked_folder,$(1))/8_final.odb \
     $(call HANDOFF_SPEFS,$(1)) constraints/$(1)_$(GRADE).func.sdc
 HANDOFF_TOOLS = scripts/setup_kit.py scripts/check_cells.py
 HANDOFF_FILES = $(HANDOFF_DIR)/README.rst $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOOLS)) \
@@ -595,24 +742,24 @@ $(foreach level,$(LEVELS),$(call HANDOFF_SPEFS,$(level))): $(BUILD)/%_rc.spef: $
 # The stand-alone constraints name the reference pin that the working ones
 # pick with all three corners' extraction loaded.
 define handoff_rules
-$(BUILD)/$(1)$(CHECKED)/handoff.md5: $(call HANDOFF_COPIED,$(1)) FORCE
+$(BUILD)/$(call checked_folder,$(1))/handoff.md5: $(call HANDOFF_COPIED,$(1)) FORCE
 	$$(call stamp,$(call HANDOFF_COPIED,$(1)))
 
-$(call HANDOFF_LEVEL,$(1)) &: $(BUILD)/$(1)$(CHECKED)/handoff.md5
+$(call HANDOFF_LEVEL,$(1)) &: $(BUILD)/$(call checked_folder,$(1))/handoff.md5
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)$(CHECKED)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)$(CHECKED)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(call checked_folder,$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(call checked_folder,$(1))/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	cp $(call HANDOFF_VIEWS,$(1)) $(HANDOFF_DIR)/$(1)/
 
-$(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5: $(call HANDOFF_SDC_INPUTS,$(1)) FORCE
+$(BUILD)/$(call checked_folder,$(1))/handoff_sdc.md5: $(call HANDOFF_SDC_INPUTS,$(1)) FORCE
 	$$(call stamp,$(call HANDOFF_SDC_INPUTS,$(1)))
 
-$(call HANDOFF_SDCS,$(1)) &: $(BUILD)/$(1)$(CHECKED)/handoff_sdc.md5
-	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_func,flow/handoff_sdc.tcl,MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc)
-	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_shift,flow/handoff_sdc.tcl,MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).shift.sdc)
-	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_func_$(GRADE),flow/handoff_sdc.tcl,MODE=func \
+$(call HANDOFF_SDCS,$(1)) &: $(BUILD)/$(call checked_folder,$(1))/handoff_sdc.md5
+	$$(call finish_stage,$(call checked_folder,$(1)),handoff_sdc_func,flow/handoff_sdc.tcl,MODE=func HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).func.sdc)
+	$$(call finish_stage,$(call checked_folder,$(1)),handoff_sdc_shift,flow/handoff_sdc.tcl,MODE=shift HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).shift.sdc)
+	$$(call finish_stage,$(call checked_folder,$(1)),handoff_sdc_func_$(GRADE),flow/handoff_sdc.tcl,MODE=func \
 	    HANDOFF_SOURCE=constraints/$(1)_$(GRADE).func.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(GRADE).func.sdc)
-	$$(call finish_stage,$(1)$(CHECKED),handoff_sdc_shift_$(GRADE),flow/handoff_sdc.tcl,MODE=shift \
+	$$(call finish_stage,$(call checked_folder,$(1)),handoff_sdc_shift_$(GRADE),flow/handoff_sdc.tcl,MODE=shift \
 	    HANDOFF_SOURCE=constraints/$(1).shift.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(GRADE).shift.sdc)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -645,7 +792,7 @@ handoff: $(HANDOFF_FILES)
 # from inside it, as its README shows.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_CHECK = python3 scripts/check_handoff.py --package $(HANDOFF_DIR) --kit $(KIT) --pnr '$(PNR_RUN)' --threads $(THREADS) \
-    --layout $(BUILD) --folder-suffix '$(CHECKED)' --rules $(PLATFORM_DIR)/rcx_patterns.rules
+    --layout $(BUILD) --folder-suffix '$(CHECKED)' --part-folder-suffix '$(PART_CHECKED)' --rules $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_KIT = $(abspath $(CHECKS_DIR))/handoff_kit
 HANDOFF_BAD_VIEW = $(CHECKS_DIR)/handoff_bad_view/rata_bp_slow.lib
 

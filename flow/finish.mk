@@ -5,7 +5,7 @@
 PART_VIEW_DIR = $(BUILD)/bp_partition/views
 view_files = $(BUILD)/$(1)/views/$(call level_of,$(1)).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(call level_of,$(1))_$(corner).lib)
 PART_VIEW_FILES = $(call view_files,bp_partition)
-part_folder = bp_partition$(call change_of,$(1))
+part_folder = bp_partition$(call part_change,$(1))
 part_gds = $(if $(filter rata_bp,$(call level_of,$(1))),$(BUILD)/$(call part_folder,$(1))/final.gds)
 part_finish = $(if $(filter rata_bp,$(call level_of,$(1))),$(call view_files,$(call part_folder,$(1))))
 FINISH_COMMON = $(call FLOW_COMMON,$(1)) constraints/$(call level_of,$(1)).func.sdc constraints/$(call level_of,$(1)).shift.sdc \
@@ -35,6 +35,10 @@ eco-top: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(ECO_TARGETS))
 # Release 1.4 on the routed partition of release 1.2
 skip-part: $(addprefix $(BUILD)/bp_partition_$(SKIP)/,$(ECO_TARGETS)) $(call view_files,bp_partition_$(SKIP))
 skip-top: $(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(ECO_TARGETS))
+
+# Release 1.5 on the routed top of release 1.4
+.PHONY: grid-top
+grid-top: $(addprefix $(BUILD)/rata_bp_$(GRID)/,$(ECO_TARGETS)) $(call view_files,rata_bp_$(GRID))
 views-part: $(PART_VIEW_FILES)
 
 # Clock tree
@@ -120,6 +124,21 @@ $(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(SKIP_TOP_FILES) start.def) &: $(BUILD)/r
 	START_DB=$(BUILD)/rata_bp_$(ECO)/7_$(ECO).odb START_DEF=$(BUILD)/rata_bp_$(SKIP)/start.def $(PNR_RUN) flow/start_def.tcl \
 	    > $(BUILD)/rata_bp_$(SKIP)/reports/start_def.log 2>&1
 
+# The top's supply straps brought to the outline and widened
+# Release 1.5 redraws the top's TopMetal2 straps, their pins and their TopVia2
+# arrays on the routed top of release 1.4 before fill (release 1.2's routed
+# top, which release 1.4 kept). The width is derived in runs/grid_feed.rst
+# from the drop measured on the layouts of release 1.4.
+GRID_STRAP_WIDTH = 4.00
+GRID_START = $(BUILD)/rata_bp_$(ECO)/7_$(ECO).odb
+GRID_INPUTS = flow/wide_grid.tcl $(GRID_START)
+
+$(BUILD)/rata_bp_$(GRID)/7_$(GRID).md5: $(GRID_INPUTS) FORCE
+	$(call stamp,$(GRID_INPUTS),"width $(GRID_STRAP_WIDTH)")
+
+$(BUILD)/rata_bp_$(GRID)/7_$(GRID).odb: $(BUILD)/rata_bp_$(GRID)/7_$(GRID).md5
+	$(call finish_stage,rata_bp_$(GRID),7_$(GRID),flow/wide_grid.tcl,START_DB=$(GRID_START) STRAP_WIDTH=$(GRID_STRAP_WIDTH))
+
 # Fill and final views
 routed_stage = $(if $(call change_of,$(1)),7$(call change_of,$(1)),7_eco)
 FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/$(call routed_stage,$(1)).odb
@@ -160,7 +179,8 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views/views.md5
 	$$(call finish_stage,$(1),views_typ,flow/abstract.tcl,CORNER=typ)
 	$$(call finish_stage,$(1),views_fast,flow/abstract.tcl,CORNER=fast)
 endef
-$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)) $(addsuffix _$(SKIP),$(LEVELS)),$(eval $(call views_rules,$(folder))))
+$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)) $(addsuffix _$(SKIP),$(LEVELS)) rata_bp_$(GRID),\
+    $(eval $(call views_rules,$(folder))))
 
 # Figures and clock arrivals of every stage
 define figures_rule

@@ -4,14 +4,17 @@
 PART_LEF ?= $(BUILD)/bp_partition/views/bp_partition.lef
 PART_LIB ?= $(BUILD)/bp_partition/views/bp_partition_slow.lib
 
-# Build folders of releases 1.2 and 1.4
+# Build folders of releases 1.2, 1.4 and 1.5
 # Their layouts are made in folders named after the level and the change
 # (bp_partition_sram_idle, bp_partition_read_skip), and each top reads the
 # views of the partition of its own change.
-level_of = $(patsubst %_$(SKIP),%,$(patsubst %_$(ECO),%,$(1)))
+# Release 1.5 changes the top alone, whose folder (rata_bp_wide_grid) reads the
+# partition of release 1.4.
+level_of = $(patsubst %_$(GRID),%,$(patsubst %_$(SKIP),%,$(patsubst %_$(ECO),%,$(1))))
 change_of = $(patsubst $(call level_of,$(1))%,%,$(1))
-part_lef = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call change_of,$(1))/views/bp_partition.lef,$(PART_LEF))
-part_lib = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call change_of,$(1))/views/bp_partition_slow.lib,$(PART_LIB))
+part_change = $(patsubst _$(GRID),_$(SKIP),$(call change_of,$(1)))
+part_lef = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call part_change,$(1))/views/bp_partition.lef,$(PART_LEF))
+part_lib = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call part_change,$(1))/views/bp_partition_slow.lib,$(PART_LIB))
 part_views = $(if $(filter rata_bp,$(call level_of,$(1))),$(call part_lef,$(1)) $(call part_lib,$(1)))
 
 PICTURE_RUN ?= openroad -no_init -no_splash -exit

@@ -46,6 +46,13 @@ EXIT_VIEWS = 3
 
 
 
+
+def folder_suffix(args, level):
+    """Suffix of a level's build folder: release 1.5 keeps the partition of release 1.4"""
+    if level == "bp_partition" and args.part_folder_suffix is not None:
+        return args.part_folder_suffix
+    return args.folder_suffix
+
 def package_files(level):
     names = [f"{level}.gds", f"{level}.v", f"{level}.lef"]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
@@ -373,7 +380,7 @@ def check_views(args, level, corner):
     liberty = args.liberty or os.path.join(args.package, level, f"{level}_{corner}.lib")
     netlist = os.path.join(args.package, level, f"{level}.v")
     sdc = os.path.join(args.package, level, f"{level}.func.sdc")
-    odb = os.path.join(args.layout, level + args.folder_suffix, "8_final.odb")
+    odb = os.path.join(args.layout, level + folder_suffix(args, level), "8_final.odb")
     tech_lef = os.path.join(args.kit, "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
     tag = f"views {level} {corner}"
     problems = [f"{tag}: no {path}" for path in (liberty, netlist, sdc, odb, tech_lef, args.rules) if not os.path.isfile(path)]
@@ -464,7 +471,7 @@ def write_platform_view(args, level, corner, path):
     os.makedirs(work, exist_ok=True)
     stem = os.path.join(work, f"{level}_{corner}_platform")
     sdc = os.path.join(args.package, level, f"{level}.func.sdc")
-    odb = os.path.join(args.layout, level + args.folder_suffix, "8_final.odb")
+    odb = os.path.join(args.layout, level + folder_suffix(args, level), "8_final.odb")
     for needed in (sdc, odb, args.rules, args.platform_rc):
         if not os.path.isfile(needed):
             sys.exit(f"check_handoff: no {needed}")
@@ -574,6 +581,8 @@ def main():
     parser.add_argument("--layout", help="build folder that holds LEVEL/8_final.odb")
     parser.add_argument("--folder-suffix", default="",
                         help="suffix of the level folders in --layout (_sram_idle for the layouts of release 1.2)")
+    parser.add_argument("--part-folder-suffix",
+                        help="suffix of the partition's folder, where it differs (_read_skip for release 1.5)")
     parser.add_argument("--rules", help="extraction rules of the platform")
     parser.add_argument("--platform-rc", help="the platform's wire and via resistance script, for --write-view")
     parser.add_argument("--write-view", metavar="FILE",

@@ -101,6 +101,7 @@ class Shapes:
         self.vias = defaultdict(list)       # (net, bottom, top, x, y) rounded -> [entry]
         self.count = defaultdict(int)
         self.insts = {}
+        self.die = None
         try:
             handle = open(path, encoding="utf-8")
         except OSError as error:
@@ -118,6 +119,8 @@ class Shapes:
                     elif words[0] == "inst" and len(words) == 6:
                         self.insts[words[1]] = {"master": words[2], "orient": words[3],
                                                 "x": float(words[4]), "y": float(words[5])}
+                    elif words[0] == "die" and len(words) == 5:
+                        self.die = tuple(map(float, words[1:5]))
                     elif words[0] == "via" and len(words) == 9:
                         x, y = float(words[2]), float(words[3])
                         entry = {"name": words[4], "bottom": words[5], "cut": words[6], "top": words[7],
@@ -258,7 +261,7 @@ def read_currents(path):
 
 def judge(config, ir_dir, shapes, layers, info, fast_supply):
     result = {"config": config, "ir": ir_dir, "nets": {}, "segments": [], "problems": [], "vias": [],
-              "shapes": shapes}
+              "shapes": shapes, "rows": []}
     # The ground net's log gives 0 V, so both nets take the power net's supply.
     supply = read_supply(os.path.join(ir_dir, "VDD.log"))
     for net in NETS:
@@ -267,6 +270,7 @@ def judge(config, ir_dir, shapes, layers, info, fast_supply):
         table = {}
         for number, layer0, x0, y0, layer1, x1, y1, amperes in rows:
             milliamps = abs(amperes) * 1e3
+            result["rows"].append((net, layer0, x0, y0, layer1, x1, y1, milliamps))
             for layer in (layer0, layer1):
                 if layer not in info:
                     raise Failure(f"{path}:{number}: layer {layer} is not in the technology LEF")
@@ -408,6 +412,57 @@ def strap_currents(result):
                 counted += 1
         straps[net] = {"layer": top_layer, "pins": list(zip(pins, sums)), "vias": counted}
     return straps
+
+
+def strap_ends(result, info):
+    """Current at the west and east end of each block pin that runs along x
+    on the net's highest layer. The solve feeds a point of a wire over a
+    box about the wire's width long, which it may stretch to the next node,
+    so each end's current is taken over a band of twice the width at that
+    end: the current of every resistor with one node on that layer inside
+    the band and the other node outside it. Fed at its two ends, a strap
+    takes its whole current there. Pins that run along y (a partition's)
+    have none."""
+    ends = {}
+    for net in NETS:
+        layer = result["straps"][net]["layer"]
+        squares = []
+        for rect, via_sum in result["straps"][net]["pins"]:
+            if rect[2] - rect[0] <= rect[3] - rect[1]:
+                continue
+            width = rect[3] - rect[1]
+            squares.append((rect, via_sum, (rect[0], rect[1], rect[0] + 2 * width, rect[3]),
+                            (rect[2] - 2 * width, rect[1], rect[2], rect[3])))
+        if not squares:
+            continue
+        def square_of(node_layer, x, y):
+            if node_layer != layer:
+                return None
+            for index, (rect, _, west, east) in enumerate(squares):
+                if inside(west, x, y):
+                    return (index, "west")
+                if inside(east, x, y):
+                    return (index, "east")
+            return None
+        current = defaultdict(float)
+        for row_net, layer0, x0, y0, layer1, x1, y1, milliamps in result["rows"]:
+            if row_net != net or (layer0 != layer and layer1 != layer):
+                continue
+            a = square_of(layer0, x0, y0)
+            b = square_of(layer1, x1, y1)
+            if a != b:
+                for end in (a, b):
+                    if end is not None:
+                        current[end] += milliamps
+        rows = []
+        limit = info[layer]["limit"]
+        for index, (rect, via_sum, west, east) in enumerate(squares):
+            width = rect[3] - rect[1]
+            w, e = current[(index, "west")], current[(index, "east")]
+            rows.append({"rect": rect, "west": w, "east": e, "vias": via_sum, "width": width,
+                         "ratio": max(w, e) / width / limit})
+        ends[net] = rows
+    return ends
 
 
 def seam_bound(part, top, info):
@@ -552,7 +607,9 @@ def write_report(results, seams, layers, info, fast_supply, out, title):
                          f"{via['cuts']:2d} cuts = {via['density']:7.4f} mA/cut, ratio {via['density'] / limit:6.4f} "
                          f"at {via['x']:.2f}, {via['y']:.2f} ({via['name']})")
         lines.append("")
-        lines.append("Current that each block pin on the highest layer takes in the solve (sum of the vias under it):")
+        lines.append("Current that each block pin on the highest layer takes in the solve (sum of the vias under it; "
+                     "fed at its ends, a level can send current down one strap's vias and up another's, so that "
+                     "this sum exceeds the level's current):")
         for net in NETS:
             data = result["straps"][net]
             total = sum(current for rect, current in data["pins"])
@@ -561,6 +618,21 @@ def write_report(results, seams, layers, info, fast_supply, out, title):
             for rect, current in sorted(data["pins"], key=lambda item: (item[0][1], item[0][0])):
                 lines.append(f"    {rect[0]:9.2f} {rect[1]:9.2f} {rect[2]:9.2f} {rect[3]:9.2f}  {current:8.4f} mA")
         lines.append("")
+        if result["ends"]:
+            lines.append("Current at the two ends of each pin that runs along x (its end segments in the solve); "
+                         "ratio: the larger end over the pin's width and the layer's limit:")
+            lines.append(f"  {'net':4} {'y':>8} {'width':>6} {'west mA':>8} {'east mA':>8} {'both mA':>8} "
+                         f"{'vias mA':>8} {'ratio':>7} {'at ' + format(fast_supply, '.2f') + ' V':>9}")
+            for net, rows in sorted(result["ends"].items()):
+                for row in sorted(rows, key=lambda row: row["rect"][1]):
+                    lines.append(f"  {net:4} {(row['rect'][1] + row['rect'][3]) / 2:8.2f} {row['width']:6.2f} "
+                                 f"{row['west']:8.4f} {row['east']:8.4f} {row['west'] + row['east']:8.4f} "
+                                 f"{row['vias']:8.4f} {row['ratio']:7.4f} {row['ratio'] * result['scale']:9.4f}")
+                worst = max(rows, key=lambda row: max(row["west"], row["east"]))
+                lines.append(f"  {net}: largest end {max(worst['west'], worst['east']):.4f} mA at y "
+                             f"{(worst['rect'][1] + worst['rect'][3]) / 2:.2f}, ratio {worst['ratio']:.4f}; "
+                             f"ends {sum(r['west'] + r['east'] for r in rows):.3f} mA in all")
+            lines.append("")
         if result["problems"]:
             lines.append(f"Problems ({len(result['problems'])}):")
             lines.extend(f"  {problem}" for problem in result["problems"][:50])
@@ -618,6 +690,9 @@ def main():
                         help="configuration, its ir folder and its supply shapes file")
     parser.add_argument("--seam", action="append", metavar="PARTITION:TOP",
                         help="bound the partition's strap current between the top's crossings")
+    parser.add_argument("--ends", action="append", metavar="NAME",
+                        help="configuration fed at the ends of its pins: the ends, not the vias under the pins, "
+                             "must carry the level's current")
     parser.add_argument("--fast-supply", type=float, required=True, help="supply of the fast corner, V")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--json", help="figures as JSON")
@@ -636,6 +711,7 @@ def main():
             result = judge(name, ir_dir, shapes, layers, info, args.fast_supply)
             result["feed"] = feed_vias(result, layers, info)
             result["straps"] = strap_currents(result)
+            result["ends"] = strap_ends(result, info)
             result["net_mA"] = read_power(os.path.join(os.path.dirname(os.path.normpath(ir_dir)), "report.json"),
                                           result["supply"])
             results.append(result)
@@ -658,6 +734,9 @@ def main():
             "supply_v": result["supply"], "worst_ratio": result["worst"],
             "worst_ratio_fast_supply": result["worst"] * result["scale"] if result["worst"] is not None else None,
             "problems": len(result["problems"]),
+            "ends": {net: [{"y": (row["rect"][1] + row["rect"][3]) / 2, "width": row["width"],
+                            "west_mA": row["west"], "east_mA": row["east"], "vias_mA": row["vias"],
+                            "ratio": row["ratio"]} for row in rows] for net, rows in result["ends"].items()},
             "nets": {net: {layer: {key: value for key, value in entry.items() if key != "what"}
                            for layer, entry in data["layers"].items()} for net, data in result["nets"].items()},
         } for result in results}
@@ -666,9 +745,17 @@ def main():
     status = 0
     for result in results:
         for net in NETS:
-            total = sum(current for rect, current in result["straps"][net]["pins"])
+            if result["config"] in (args.ends or []):
+                # Fed at the strap ends, the level takes its whole current
+                # through them. Current can leave one strap through its vias
+                # and come back up into another, so the vias' sum is larger.
+                total = sum(row["west"] + row["east"] for row in result["ends"].get(net, []))
+                what = "ends of its pins"
+            else:
+                total = sum(current for rect, current in result["straps"][net]["pins"])
+                what = "pins"
             if abs(total - result["net_mA"]) > PIN_SUM_TOLERANCE * result["net_mA"]:
-                say(f"FAIL: {result['config']}: the {net} pins take {total:.3f} mA, not the "
+                say(f"FAIL: {result['config']}: the {net} {what} take {total:.3f} mA, not the "
                     f"{result['net_mA']:.3f} mA of the level's power over its supply")
                 status = 1
         if result["problems"]:

@@ -11,6 +11,7 @@
 #   inst NAME MASTER ORIENT X Y                    placement of a macro or
 #                                                  partition: orientation and
 #                                                  the offset of its transform
+#   die XMIN YMIN XMAX YMAX                        the layout's outline
 # Environment: ODB, OUT.
 
 set odb $::env(ODB)
@@ -48,6 +49,7 @@ proc via_layers {boxes} {
     return [list $cuts $cut_layer $routing]
 }
 
+puts $out "die [box_line [$block getDieArea]]"
 set counts [dict create]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
