@@ -631,8 +631,10 @@ grid-before: grid-sources
 # The partition is extracted without the top's TopMetal2 above it. The bound
 # of each Metal5 net's capacitance to the straps over it
 # (scripts/strap_coupling.py) is added at its driver, and flat timing runs at
-# 7.5 ns on that extraction; scripts/flat_timing.tcl fails on any negative
-# slack, as in check-flat-timing.
+# 7.5 ns on that extraction: scripts/flat_timing.tcl across the partition
+# edges, as in check-flat-timing, and scripts/partition_slack.tcl to the
+# registers and SRAM pins inside, with and without the load. Each fails on a
+# negative slack.
 COUPLING_DIR = $(CHECKS_DIR)/strap_coupling
 .PHONY: strap-coupling
 strap-coupling: grid-sources $(PART_DIR)/8_final.def $(PART_DIR)/reports/8_final_figures.txt $(TOP_DIR)/reports/8_final_figures.txt
@@ -642,6 +644,11 @@ strap-coupling: grid-sources $(PART_DIR)/8_final.def $(PART_DIR)/reports/8_final
 	    --write-spef $(COUPLING_DIR)/bp_partition_loaded.spef | tee $(COUPLING_DIR)/strap_coupling.txt
 	$(GRADE_FLAT_ENV) PART_SPEF=$(COUPLING_DIR)/bp_partition_loaded.spef REPORT=$(COUPLING_DIR)/flat_timing_$(GRADE)_loaded.txt \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(COUPLING_DIR)/flat_timing.log 2>&1 || { tail -20 $(COUPLING_DIR)/flat_timing.log; exit 1; }
+	$(GRADE_FLAT_ENV) PART_SPEF=$(PART_DIR)/8_final.spef REPORT=$(COUPLING_DIR)/partition_slack_$(GRADE).txt \
+	    $(PNR_RUN) scripts/partition_slack.tcl > $(COUPLING_DIR)/partition_slack.log 2>&1 || { tail -20 $(COUPLING_DIR)/partition_slack.log; exit 1; }
+	$(GRADE_FLAT_ENV) PART_SPEF=$(COUPLING_DIR)/bp_partition_loaded.spef REPORT=$(COUPLING_DIR)/partition_slack_$(GRADE)_loaded.txt \
+	    $(PNR_RUN) scripts/partition_slack.tcl > $(COUPLING_DIR)/partition_slack_loaded.log 2>&1 || { tail -20 $(COUPLING_DIR)/partition_slack_loaded.log; exit 1; }
+	diff $(COUPLING_DIR)/partition_slack_$(GRADE).txt $(COUPLING_DIR)/partition_slack_$(GRADE)_loaded.txt || true
 
 signoff: finish-part finish-top eco skip grid
 	status=0; \
