@@ -9,7 +9,8 @@ reading of the plan and the requirements, rows E1 to E3 from the review of
 the change of release 1.2, which holds every SRAM idle in test mode, and rows
 G1 to G3 from the review of the 133 MHz speed grade of release 1.3, and rows
 H1 to H3 from the review of the held-read skip of release 1.4, commit a0db9a1 (H3 is an
-observation with no failing case).
+observation with no failing case), and rows J1 to J3 from the review of the
+supply feed of release 1.5 (J2 is answered with no change).
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,46 @@ observation with no failing case).
        ``test_mode`` free (``make equiv-bp_partition_read_skip``) and
        sign-off's ``equiv`` and ``rtl`` checks of both 1.4 partition
        configurations
+   * - J1
+     - The top's TopMetal2 straps, which are the block's supply pins, stop
+       4.80 um inside the west edge and 3.78 or 4.80 um inside the east edge,
+       and the abstract blocks TopMetal2 over the whole outline. An SoC strap
+       would have to cross that obstruction to reach a pin end, so the SoC's
+       router cannot connect the block. Feed points at the old ends would
+       pass the block's own runs and hide this until integration.
+     - high
+     - The grid ECO of release 1.5 (``flow/wide_grid.tcl``) draws every strap
+       and its pin from the west edge of the outline to the east edge, at its
+       centre and pitch. The top's feed points lie on the outline, and
+       ``scripts/grid_sources.py --outline`` refuses a strap end that does
+       not.
+     - the hand-off LEF (supply pins from x 0 to 3,576.48 um,
+       ``make check-handoff``), sign-off of ``rata_bp_wide_grid`` and its
+       133 MHz twin fed at the outline, ``make grid-sources``, whose bad
+       input is the 1.4 top, and the feed table in ``doc/integration.rst``
+   * - J2
+     - Sign-off's drop check does not judge current density, and a cut
+       layer's LEF limit might be read per square micron, which would give
+       Via1 about 0.014 mA a cut.
+     - answered
+     - No change. The project's check judges every segment and via of the
+       configurations it names, reading the cut layers' limits per via, as
+       the kit's process specification (section "Maximum Current Densities")
+       gives them. It judges the four release 1.5 configurations, strap ends
+       included.
+     - ``make check-grid-current`` on the four release 1.5 configurations in
+       the clean run (``runs/grid_feed.rst``)
+   * - J3
+     - The sheet estimate of the drop along the straps took ``VDD`` as one
+       strap every 75.6 um. It has 22 over 1,716 um, one every 78.0 um, so
+       its sheet conducts 3.54 S, not 3.65 S, and the estimate is about 3%
+       low.
+     - low
+     - Each net is estimated on its own strap count, and the rule for
+       widening is applied to sign-off's measured drop of ``VDD`` at
+       133 MHz, not to the estimate. The measured drop fed at the strap ends
+       (0.856%) is inside the top's 1.0% share, so the straps keep their
+       width of 4.00 um.
+     - ``make grid-before`` (release 1.4 fed at its strap ends at both
+       grades, ``scripts/grid_feed.py``) and the 133 MHz sign-off of
+       ``rata_bp_wide_grid_133``

@@ -364,7 +364,7 @@ Skip rate
 ~~~~~~~~~
 
 All lanes use the same angle offset k in a cycle, and k advances by one a
-cycle, so the sample index t = r cos(kΔ) + 255.5 moves by r·Δ·|sin(kΔ)| a
+cycle, so the sample index t = r cos(kΔ) + 255.5 moves by r·Δ·\|sin(kΔ)\| a
 cycle, 2/π·r·Δ on average: 0.51 samples at band 32 (radius 129.5). An
 even-channel SRAM's word address is ceil(floor(t)/2) and an odd-channel SRAM's
 floor(floor(t)/2), so each changes once for every two samples that t crosses,
