@@ -486,7 +486,7 @@ RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
 
 # check-grid-current-cases runs the bad inputs alone, on the partition layout
 # that GRID_CASE_ODB names (CI gives its own layout run's database).
-GRID_CASE_ODB ?= $(SIGNOFF_DIR)/bp_partition_$(SKIP)/layout/final.odb
+GRID_CASE_ODB ?= $(SIGNOFF_DIR)/bp_partition$(CHECKED)/layout/final.odb
 grid_shapes = ODB=$(1) OUT=$(2) $(LAYOUT_QUERY_RUN) scripts/grid_shapes.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; };
 
 .PHONY: check-grid-current check-grid-current-cases
