@@ -152,11 +152,11 @@ routing room in front of the west and east pin groups instead, because 131 and
 Power
 -----
 
-The supply pins are the block's TopMetal2 straps. They run horizontally across
-the core and alternate, one every 37.80 um, so that each net has a pitch of
-75.60 um.
+The supply pins are the block's TopMetal2 straps. They run horizontally from
+the west edge of the outline to the east edge and alternate, one every
+37.80 um, so that each net has a pitch of 75.60 um.
 
-.. list-table:: Supply straps of ``rata_bp`` (r32)
+.. list-table:: Supply straps of ``rata_bp`` (release 1.5)
    :header-rows: 1
 
    * - Net
@@ -174,7 +174,7 @@ the core and alternate, one every 37.80 um, so that each net has a pitch of
      - y 17.38
      - y 1,680.58
      - 23
-     - 4.80 to 3,572.70
+     - 0 to 3,576.48
    * - ``VDD``
      - TopMetal2
      - 4.00
@@ -182,30 +182,95 @@ the core and alternate, one every 37.80 um, so that each net has a pitch of
      - y 55.18
      - y 1,642.78
      - 22
-     - 4.80 to 3,571.68
+     - 0 to 3,576.48
 
 The first centre is the core's lower edge (3.78 um) plus the grid's 13.60 um
 offset. Under the straps the top has vertical TopMetal1 straps 2.20 um wide at
 the same pitch, Metal5 straps over its SRAMs and Metal1 rails in its rows. Each
 partition brings its supply up to its TopMetal1 straps, and the top's
-TopMetal2 straps drop vias onto them.
+TopMetal2 straps drop TopVia2 arrays onto them where a strap of the same net
+crosses.
 
-TopMetal2 is the top routing layer and the abstract blocks it over the block,
-so your grid can reach the straps only at their ends. The straps stop 4.80 um
-inside the west edge, and 4.80 um (``VDD``) or 3.78 um (``VSS``) inside the
-east edge. The abstract blocks that margin too, although the block has nothing
-else on TopMetal2 there. Your grid must therefore be allowed to carry its own
-TopMetal2 straps into the outline at the block's y positions, at least 4.00 um
-wide, until they overlap the pin ends.
+Feeding the block
+~~~~~~~~~~~~~~~~~
+
+TopMetal2 is the top routing layer and the abstract blocks it over the whole
+block, so your grid can reach the straps only at their ends, which lie on the
+west and east edges of the outline. You must feed both ends of every strap:
+abut one of your own TopMetal2 straps, at least 4.00 um wide and centred on
+the block's strap, against each end at the outline, so that it overlaps the
+pin end without entering the block. Up to release 1.4 the straps stopped
+4.80 um inside the west edge and 3.78 or 4.80 um inside the east edge, where
+your router could not reach them.
+
+Fed that way, each strap takes its whole current through its two ends. The
+largest end current is 7.25 mA at 125 MHz and 7.66 mA at 133 MHz (``VSS``,
+y 622.18 um), 0.12 of the TopMetal2 limit of 16 mA per um of width, and the
+ends of each net carry 154.40 mA at 125 MHz and 163.42 mA at 133 MHz in all.
+The table gives each end. It is written by ``scripts/strap_end_table.py``
+from the current density check's figures of the clean run that the status in
+``README.rst`` names.
+
+.. csv-table:: Current at each strap end, mA
+   :header: "Strap centre y (um)", "Net", "West, 125 MHz", "East, 125 MHz", "West, 133 MHz", "East, 133 MHz"
+   :widths: 18 8 14 14 14 14
+
+   "17.38", ``VSS``, 1.65, 3.01, 1.75, 3.18
+   "55.18", ``VDD``, 2.04, 2.01, 2.15, 2.12
+   "92.98", ``VSS``, 1.70, 3.64, 1.79, 3.85
+   "130.78", ``VDD``, 2.09, 2.07, 2.21, 2.19
+   "168.58", ``VSS``, 1.79, 3.27, 1.89, 3.46
+   "206.38", ``VDD``, 2.22, 2.20, 2.35, 2.32
+   "244.18", ``VSS``, 1.96, 1.95, 2.07, 2.06
+   "281.98", ``VDD``, 2.44, 2.42, 2.58, 2.56
+   "319.78", ``VSS``, 2.24, 2.05, 2.36, 2.16
+   "357.58", ``VDD``, 2.79, 2.79, 2.95, 2.95
+   "395.38", ``VSS``, 2.70, 2.26, 2.85, 2.39
+   "433.18", ``VDD``, 3.36, 3.39, 3.56, 3.58
+   "470.98", ``VSS``, 3.48, 3.25, 3.68, 3.44
+   "508.78", ``VDD``, 4.31, 4.40, 4.56, 4.65
+   "546.58", ``VSS``, 4.84, 4.17, 5.11, 4.41
+   "584.38", ``VDD``, 5.92, 6.13, 6.26, 6.48
+   "622.18", ``VSS``, 7.25, 5.98, 7.66, 6.33
+   "659.98", ``VDD``, 6.33, 6.57, 6.70, 6.95
+   "697.78", ``VSS``, 5.21, 4.44, 5.51, 4.69
+   "735.58", ``VDD``, 4.56, 4.66, 4.83, 4.93
+   "773.38", ``VSS``, 3.70, 3.43, 3.91, 3.62
+   "811.18", ``VDD``, 3.53, 3.55, 3.73, 3.76
+   "848.98", ``VSS``, 2.83, 2.35, 2.99, 2.48
+   "886.78", ``VDD``, 2.91, 2.90, 3.08, 3.06
+   "924.58", ``VSS``, 2.32, 2.12, 2.46, 2.24
+   "962.38", ``VDD``, 2.53, 2.50, 2.68, 2.64
+   "1,000.18", ``VSS``, 2.03, 2.03, 2.14, 2.15
+   "1,037.98", ``VDD``, 2.31, 2.26, 2.44, 2.39
+   "1,075.78", ``VSS``, 1.86, 3.29, 1.97, 3.48
+   "1,113.58", ``VDD``, 2.18, 2.12, 2.30, 2.24
+   "1,151.38", ``VSS``, 1.79, 4.06, 1.89, 4.29
+   "1,189.18", ``VDD``, 2.12, 2.06, 2.24, 2.18
+   "1,226.98", ``VSS``, 1.80, 3.44, 1.91, 3.64
+   "1,264.78", ``VDD``, 4.37, 3.36, 4.64, 3.56
+   "1,302.58", ``VSS``, 4.44, 3.60, 4.71, 3.82
+   "1,340.38", ``VDD``, 4.54, 3.53, 4.81, 3.75
+   "1,378.18", ``VSS``, 4.44, 3.83, 4.71, 4.06
+   "1,415.98", ``VDD``, 4.24, 3.87, 4.49, 4.11
+   "1,453.78", ``VSS``, 4.35, 4.05, 4.61, 4.29
+   "1,491.58", ``VDD``, 4.08, 4.41, 4.32, 4.68
+   "1,529.38", ``VSS``, 4.23, 4.39, 4.48, 4.65
+   "1,567.18", ``VDD``, 3.99, 5.09, 4.23, 5.40
+   "1,604.98", ``VSS``, 4.08, 4.61, 4.33, 4.89
+   "1,642.78", ``VDD``, 3.95, 5.30, 4.19, 5.62
+   "1,680.58", ``VSS``, 3.98, 4.53, 4.22, 4.80
 
 IR drop
 ~~~~~~~
 
 The block's static drop budget is 3% of the supply on each rail, 2% inside a
-partition and 1% in the top's own grid. The sign-off measures each level at
-the workload's average power at the typical corner (1.20 V, 25 C), with each
-rail held ideal over the whole of every pin shape of its level. At the top
-each partition draws the power of its own run.
+partition and 1% in the top's own grid. Sign-off measures each level at the
+workload's average power at the typical corner (1.20 V, 25 C), fed as its
+parent feeds it: the top at both ends of every strap on the outline, and each
+partition at the centre of every TopVia2 array that the top drops on its
+TopMetal1 straps (176 points on ``VDD`` and 198 on ``VSS``, the same for all
+four partitions). At the top each partition draws the power of its own run.
 
 .. list-table::
    :header-rows: 1
@@ -219,57 +284,54 @@ each partition draws the power of its own run.
    * - ``bp_partition``
      - 2%
      - 0.110% (1.32 mV)
-     - 0.090% (1.08 mV)
+     - 0.092% (1.11 mV)
      - 1.89%
-     - ``bp_partition_read_skip``
+     - ``bp_partition_wide_grid``
    * - ``rata_bp``, own grid
      - 1%
-     - 0.125% (1.50 mV)
-     - 0.122% (1.46 mV)
-     - 0.87%
-     - ``rata_bp_read_skip``
+     - 0.815% (9.78 mV)
+     - 0.788% (9.46 mV)
+     - 0.18%
+     - ``rata_bp_wide_grid``
    * - whole block
      - 3%
-     - 0.235% at most
-     - 0.212% at most
-     - 2.76%
+     - 0.925% at most
+     - 0.880% at most
+     - 2.07%
      -
    * - ``bp_partition``, 133 MHz
      - 2%
      - 0.117% (1.40 mV)
-     - 0.095% (1.14 mV)
+     - 0.098% (1.17 mV)
      - 1.88%
-     - ``bp_partition_read_skip_133``
+     - ``bp_partition_wide_grid_133``
    * - ``rata_bp``, own grid, 133 MHz
      - 1%
-     - 0.132% (1.59 mV)
-     - 0.129% (1.55 mV)
-     - 0.87%
-     - ``rata_bp_read_skip_133``
+     - 0.862% (10.3 mV)
+     - 0.836% (10.0 mV)
+     - 0.14%
+     - ``rata_bp_wide_grid_133``
    * - whole block, 133 MHz
      - 3%
-     - 0.249% at most
-     - 0.224% at most
-     - 2.75%
+     - 0.979% at most
+     - 0.934% at most
+     - 2.02%
      -
 
-The figures are those of release 1.4 (commit a0db9a1). The partition's worst drop stands at a leaf
-clock buffer among the lanes, away from the view SRAMs, so the skipped reads
-leave it unchanged. The top's ``VDD`` drop fell from 0.151% (0.159% at
-133 MHz) in release 1.3, because the partitions draw less current through
-its grid.
+The top's worst drop lies at the node where the solve takes ``u_part1``'s
+current (1,353.4, 629.4 um), in the middle of the straps' length, and most of
+it lies along the straps. With every strap held at the supply, as the
+configurations up to release 1.4 judged it, the top's own grid dropped only
+0.125% (0.133% at 133 MHz). The partition's figures are the same as with its
+TopMetal1 straps held at the supply, because its straps carry little current
+between the top's crossings.
 
-Note that these figures hold the whole length of every TopMetal2 strap at the
-ideal supply. A strap fed from its two ends alone adds a drop of its own. It is
-3,566.9 um long and 4.00 um wide, about 892 squares, or 12.9 ohm at the
-technology LEF's 0.0145 ohm per square. A current I drawn evenly along it drops
-I x 12.9 ohm / 8 at its middle. The power of release 1.3 (261 mW) spread
-evenly over the 22 ``VDD`` straps is 9.9 mA each, which gives about 16 mV
-(1.3% of 1.20 V), more than the 0.85% then left in the top's share. Release
-1.4's 185 mW gives 7.0 mA and about 11 mV (0.94%), still more than the 0.87%
-left. The horizontal straps and rails below TopMetal2
-carry part of that current, but no run has measured the block fed at the strap
-ends. You must analyse your grid and the block's straps together.
+The figures assume that your grid holds both ends of every strap at the
+supply. Fed from its west ends alone, the block of release 1.4 dropped 2.88%
+on ``VDD`` in the top's grid at 125 MHz (3.05% at 133 MHz), far over the top's
+share; no limit applies to that case, and it is given only so that you can
+judge a one-sided feed (``runs/grid_feed.rst``). Any drop in your own grid up
+to the block's edge adds to these figures.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -338,13 +400,9 @@ delays, so glitch power is left out.
 Supply currents and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off feeds each supply net over the block pins of its highest layer, the
-whole length of each of the top's TopMetal2 straps (22 ``VDD`` and 23
-``VSS``, 4.00 um wide, 3,566.9 um long, 75.60 um apart), at the ideal
-supply, and solves the grid at the workload's average power at the typical
-corner. The figures below come from that solve, in the clean run at commit
-2a777ad (``runs/grid_current.rst``). ``VDD`` and ``VSS`` carry the same
-current.
+The figures below come from sign-off's solve of each level fed as its parent
+feeds it, in the clean run that the status in ``README.rst`` names
+(``runs/grid_feed.rst``). ``VDD`` and ``VSS`` carry the same current.
 
 .. list-table:: Average current on the workload, each supply net
    :header-rows: 1
@@ -356,15 +414,15 @@ current.
    * - ``bp_partition``, each
      - 25.68 mA
      - 27.15 mA
-     - ``bp_partition_read_skip``, ``_133``
+     - ``bp_partition_wide_grid``, ``_133``
    * - ``rata_bp``, top's own cells and SRAMs
      - 51.67 mA
      - 54.82 mA
-     - ``rata_bp_read_skip``, ``_133``
+     - ``rata_bp_wide_grid``, ``_133``
    * - ``rata_bp``, whole block
      - 154.40 mA
      - 163.42 mA
-     - ``rata_bp_read_skip``, ``_133``
+     - ``rata_bp_wide_grid``, ``_133``
 
 Scaled to the fast corner's 1.32 V, where the current at a fixed clock rises
 about in proportion, the block draws about 170 mA (180 mA at 133 MHz).
@@ -383,313 +441,26 @@ about in proportion, the block draws about 170 mA (180 mA at 133 MHz).
      - 0.271
      - Metal1, a cell's supply finger beside the east strap
    * - ``rata_bp``
-     - 0.234
-     - 0.249
-     - 0.274
-     - Metal1, a cell's supply finger beside a band bank
-   * - partition straps between the top's crossings (bound)
-     - 0.011
-     - 0.012
-     - 0.013
-     - TopMetal1, ``VSS``
+     - 0.639
+     - 0.678
+     - 0.746
+     - Metal1, a cell's supply finger in the north strip
+   * - ``rata_bp``, TopMetal2 strap ends
+     - 0.113
+     - 0.120
+     - 0.132
+     - ``VSS`` strap at y 622.18 um
+   * - partition TopMetal1 straps between the top's crossings
+     - 0.005
+     - 0.005
+     - 0.006
+     - ``VSS``
 
-The current that each TopMetal2 strap takes in the solve is its feed current
-from the SoC. The solve takes each partition's current at one node of each
-partition strap, near y = 630 um, so the straps at y = 584 and 660 um (``VDD``)
-and 622 um (``VSS``) take most of the partitions' current there. The spread
-column places each partition's load as the partition's own solve places it,
-sent to the nearest crossing, and is an estimate of the real share; the
-north straps (y above 1,260 um) serve the top's own cells alone and are the
-same in both columns.
-
-.. list-table:: Current of each TopMetal2 strap (mA)
-   :header-rows: 1
-
-   * - Net
-     - y (um)
-     - 125 MHz, solve
-     - 125 MHz, spread
-     - 133 MHz, solve
-     - 133 MHz, spread
-   * - VDD
-     - 53.18 to 57.18
-     - 0.15
-     - 2.92
-     - 0.16
-     - 3.08
-   * - VDD
-     - 128.78 to 132.78
-     - 0.25
-     - 3.34
-     - 0.26
-     - 3.51
-   * - VDD
-     - 204.38 to 208.38
-     - 0.51
-     - 8.21
-     - 0.54
-     - 8.67
-   * - VDD
-     - 279.98 to 283.98
-     - 1.11
-     - 9.82
-     - 1.18
-     - 10.36
-   * - VDD
-     - 355.58 to 359.58
-     - 2.44
-     - 11.71
-     - 2.58
-     - 12.38
-   * - VDD
-     - 431.18 to 435.18
-     - 5.37
-     - 9.36
-     - 5.68
-     - 9.91
-   * - VDD
-     - 506.78 to 510.78
-     - 11.82
-     - 2.26
-     - 12.50
-     - 2.38
-   * - VDD
-     - 582.38 to 586.38
-     - 26.03
-     - 2.45
-     - 27.52
-     - 2.58
-   * - VDD
-     - 657.98 to 661.98
-     - 30.05
-     - 2.58
-     - 31.76
-     - 2.72
-   * - VDD
-     - 733.58 to 737.58
-     - 13.65
-     - 2.34
-     - 14.43
-     - 2.47
-   * - VDD
-     - 809.18 to 813.18
-     - 6.20
-     - 7.81
-     - 6.56
-     - 8.27
-   * - VDD
-     - 884.78 to 888.78
-     - 2.82
-     - 11.34
-     - 2.98
-     - 11.99
-   * - VDD
-     - 960.38 to 964.38
-     - 1.29
-     - 11.41
-     - 1.37
-     - 12.07
-   * - VDD
-     - 1035.98 to 1039.98
-     - 0.62
-     - 9.06
-     - 0.65
-     - 9.65
-   * - VDD
-     - 1111.58 to 1115.58
-     - 0.34
-     - 4.61
-     - 0.36
-     - 4.86
-   * - VDD
-     - 1187.18 to 1191.18
-     - 0.29
-     - 3.72
-     - 0.30
-     - 3.93
-   * - VDD
-     - 1262.78 to 1266.78
-     - 7.78
-     - 7.78
-     - 8.26
-     - 8.26
-   * - VDD
-     - 1338.38 to 1342.38
-     - 8.99
-     - 8.99
-     - 9.55
-     - 9.55
-   * - VDD
-     - 1413.98 to 1417.98
-     - 9.43
-     - 9.43
-     - 10.02
-     - 10.02
-   * - VDD
-     - 1489.58 to 1493.58
-     - 9.42
-     - 9.42
-     - 10.00
-     - 10.00
-   * - VDD
-     - 1565.18 to 1569.18
-     - 8.16
-     - 8.16
-     - 8.64
-     - 8.64
-   * - VDD
-     - 1640.78 to 1644.78
-     - 7.68
-     - 7.68
-     - 8.12
-     - 8.12
-   * - VSS
-     - 15.38 to 19.38
-     - 1.61
-     - 1.37
-     - 1.70
-     - 1.45
-   * - VSS
-     - 90.98 to 94.98
-     - 2.66
-     - 5.34
-     - 2.81
-     - 5.62
-   * - VSS
-     - 166.58 to 170.58
-     - 2.20
-     - 3.13
-     - 2.32
-     - 3.31
-   * - VSS
-     - 242.18 to 246.18
-     - 0.57
-     - 9.71
-     - 0.60
-     - 10.26
-   * - VSS
-     - 317.78 to 321.78
-     - 1.25
-     - 11.23
-     - 1.33
-     - 11.85
-   * - VSS
-     - 393.38 to 397.38
-     - 2.76
-     - 10.93
-     - 2.92
-     - 11.59
-   * - VSS
-     - 468.98 to 472.98
-     - 6.89
-     - 2.59
-     - 7.28
-     - 2.73
-   * - VSS
-     - 544.58 to 548.58
-     - 14.73
-     - 4.85
-     - 15.57
-     - 5.11
-   * - VSS
-     - 620.18 to 624.18
-     - 32.23
-     - 2.04
-     - 34.07
-     - 2.15
-   * - VSS
-     - 695.78 to 699.78
-     - 17.24
-     - 3.99
-     - 18.22
-     - 4.20
-   * - VSS
-     - 771.38 to 775.38
-     - 8.06
-     - 3.22
-     - 8.52
-     - 3.39
-   * - VSS
-     - 846.98 to 850.98
-     - 3.25
-     - 10.85
-     - 3.43
-     - 11.50
-   * - VSS
-     - 922.58 to 926.58
-     - 1.48
-     - 10.83
-     - 1.57
-     - 11.45
-   * - VSS
-     - 998.18 to 1002.18
-     - 0.69
-     - 11.35
-     - 0.73
-     - 12.05
-   * - VSS
-     - 1073.78 to 1077.78
-     - 2.15
-     - 4.26
-     - 2.28
-     - 4.52
-   * - VSS
-     - 1149.38 to 1153.38
-     - 3.21
-     - 5.03
-     - 3.40
-     - 5.31
-   * - VSS
-     - 1224.98 to 1228.98
-     - 2.06
-     - 2.33
-     - 2.18
-     - 2.45
-   * - VSS
-     - 1300.58 to 1304.58
-     - 10.44
-     - 10.44
-     - 11.09
-     - 11.09
-   * - VSS
-     - 1376.18 to 1380.18
-     - 10.01
-     - 10.01
-     - 10.64
-     - 10.64
-   * - VSS
-     - 1451.78 to 1455.78
-     - 9.39
-     - 9.39
-     - 9.98
-     - 9.98
-   * - VSS
-     - 1527.38 to 1531.38
-     - 7.97
-     - 7.97
-     - 8.45
-     - 8.45
-   * - VSS
-     - 1602.98 to 1606.98
-     - 7.14
-     - 7.14
-     - 7.56
-     - 7.56
-   * - VSS
-     - 1678.58 to 1682.58
-     - 6.41
-     - 6.41
-     - 6.78
-     - 6.78
-
-Size your grid to deliver the solve's figure to each strap, since it is the
-larger for the straps that matter. Fed from one end alone, the worst strap
-(``VSS`` at y = 622 um) would carry 32.2 mA (34.1 mA at 133 MHz) at its
-feed, 0.50 of TopMetal2's 16 mA/um over 4.00 um (0.53, or 0.59 at 1.32 V);
-fed from both ends, half that. The TopVia2 vias under the straps reach
-0.037 of their limit (0.040 at 133 MHz). These figures do not include your
-grid's own drop or current, nor dynamic drop, and the block was not solved
-fed at its strap ends (section "IR drop").
+Fed at the strap ends, the top's Metal1 rails and cell fingers in the north
+strip carry part of the current along x between its TopMetal1 straps, which
+raises the worst Metal1 ratio from 0.234 (straps held at the supply) to
+0.639. These figures do not include your grid's own drop or current, nor
+dynamic drop.
 
 Clocks
 ------

@@ -1,6 +1,107 @@
 Release notes
 =============
 
+Version 1.5
+-----------
+
+Version 1.5 makes the block's supply pins reachable. They are the top's
+TopMetal2 straps, which now run from the west edge of the outline to the
+east edge, so that the SoC's straps can abut them without entering the
+block's obstruction. It is built from commit e48c57c. The change is a
+metal-only ECO on the routed top of release 1.4 (r32's). The partition, the
+RTL and every cell, wire and via below TopVia2 are unchanged, and both grades
+still ship from one set of masks. The 133 MHz configurations are open on
+sign-off's simulator, as in releases 1.3 and 1.4.
+
+Each level is now signed off fed as its parent feeds it: the top at both ends
+of every strap, and each partition at the centre of every TopVia2 array that
+the top drops on its TopMetal1 straps. Fed this way, the top's own grid drops
+0.815% of the supply at 125 MHz and 0.862% at 133 MHz, against its 1.0% share.
+Release 1.4 held every strap at the supply and gave 0.125% and 0.133%.
+
+From a fresh clone with an empty ``build/``, one ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 105e0ed rebuilt the 1.1 and 1.2 layouts
+and the 1.4 partition byte for byte (final DEF files equal to those of r29 to
+r32, and ``41ca6cfc...``), applied the grid ECO (top ``bb28131d...``), and
+gave SIGNOFF PASS on ``bp_partition_wide_grid`` (31 passed) and
+``rata_bp_wide_grid`` (32 passed) and SIGNOFF OPEN on both ``_133``
+configurations, open on the 'tool:' rows alone, in 113 minutes. Every project
+check passed but the bad inputs of the current density check, which read the
+1.4 partition's sign-off database before ``make grid-before`` made it, so that
+run failed. Commit e48c57c takes them on the partition layout of the release
+under check. ``make release`` on the build of 105e0ed gave SIGNOFF PASS on
+both 125 MHz configurations (32 and 33 passed, record included) and SIGNOFF
+FAIL on both 133 MHz ones on the tool items, in 39 minutes.
+``.ci/run`` passed at 105e0ed in 1,858 s, beside the clean run
+(``runs/grid_feed.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+- ``flow/wide_grid.tcl`` (``make grid-top``) removes the top's 45 TopMetal2
+  straps and 2,153 TopVia2 arrays, draws every strap again at its centre from
+  x 0 to 3,576.48 um, 4.00 um wide, with its pin, and draws a full TopVia2
+  array at every crossing with a TopMetal1 shape of the same net. Every
+  object is found by query. No cell is added and no signal net is touched,
+  and the final netlist equals release 1.4's byte for byte.
+- The straps keep their width. Measured on the 1.4 layouts fed at their strap
+  ends, the top stays within its share on both rails at both grades (0.856%
+  on ``VDD`` at 133 MHz), and the two levels together within 3%, so the
+  plan's rule for widening them does not apply. The top would meet its share
+  from a width of 3.34 um (``runs/grid_feed.rst``).
+- ``scripts/grid_sources.py`` (``make grid-sources``) writes sign-off's feed
+  points of both levels from the layouts by query. The four configurations
+  ``bp_partition_wide_grid``, ``rata_bp_wide_grid`` and their ``_133`` twins
+  include them with the grade's locked limits. The partition's
+  configurations judge the 1.4 partition as it stands, with these feed
+  points.
+- The top's ``[frozen]`` table starts from the 1.4 top's final DEF and keeps
+  ports, netlist, signal pins, pin order, outline, clock tree, placement,
+  base layers, and Metal1 to TopMetal1 with Via1 to TopVia1. Its goals allow
+  no cell added and two nets rerouted, the supply nets.
+- ``make signoff`` and ``make release`` judge release 1.5. ``make
+  signoff-1.4`` and ``release-1.4`` judge release 1.4 as before.
+
+New checks and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make grid-before`` measures release 1.4's layouts fed as their parents
+  feed them, and the top fed from its west ends alone, as information
+  (2.88% on ``VDD`` at 125 MHz, 3.05% at 133 MHz). ``scripts/grid_feed.py``
+  applies the rule for widening to the figures and fails on a missing run.
+- ``make check-grid-current`` judges the four release 1.5 configurations,
+  with each strap end's current. The top's worst ratio rises to 0.639
+  (0.678 at 133 MHz, 0.746 at 1.32 V), in Metal1 cell fingers that now carry
+  current along x between the top's TopMetal1 straps.
+- ``make strap-coupling`` bounds the capacitance of the partition's Metal5
+  signals to the straps above them and times the block flat at 7.5 ns with
+  each net loaded by its bound. The worst setup inside the partitions stays
+  at +0.165 ns.
+- ``make check-docs`` renders every ``.rst`` with docutils and fails on any
+  warning or error. CI runs it first.
+- ``make check-start`` also holds the 1.5 top's netlist to release 1.4's.
+
+Not changed
+~~~~~~~~~~~
+
+Every sign-off slack item of the top reads the same as in release 1.4 at both
+grades, the 133 MHz band bank read included (+0.1124 ns), and so do power
+(185.28 and 196.10 mW), the partition budgets and the hand-off timing views.
+The hand-off LEF carries the new supply pin shapes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The 133 MHz grade is SIGNOFF OPEN on sign-off's simulator, which loses one
+  falling edge of ``clk`` in the testbench's ``core_reset`` run at 7.5 ns.
+  The 'tool:' rows of release 1.4 stand for the two ``wide_grid_133``
+  configurations.
+- The drop figures assume that the SoC holds both ends of every strap at the
+  supply. The SoC's own grid is not part of them.
+- The partitions are extracted without the straps above them. With the
+  bound added, the worst setup inside them stays +0.165 ns at 7.5 ns, but it
+  was timed with the load at each net's driver only.
+
 Version 1.4
 -----------
 
@@ -10,12 +111,22 @@ reads are skipped, and the sixteen view SRAMs fall from 116.2 to 40.1 mW at
 125 MHz. It is built from commit a0db9a1. The change is a functional
 ECO on the routed 1.2 partition. The top's routed layout of release 1.2 is
 signed off as it stands with the new partition, so both grades still ship
-from one set of masks. One ``make signoff`` from a fresh clone rebuilt the
-1.1 layouts and the 1.2 ECO byte for byte, applied the 1.4 ECO, gave SIGNOFF
-PASS on both 125 MHz configurations and passed every project check, and
-``make release`` gave SIGNOFF PASS on them again (record "Closure of release
-1.4"). The 133 MHz configurations are open on sign-off's simulator, as in
-release 1.3.
+from one set of masks. The 133 MHz configurations are open on sign-off's
+simulator, as in release 1.3.
+
+From a fresh clone with an empty ``build/``, one ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt the 1.1 layouts and the 1.2 ECO byte for byte
+(final DEF files equal to those of r29 to r32), applied the 1.4 ECO, gave
+SIGNOFF PASS on whole runs of ``signoff/bp_partition_read_skip.toml`` and
+``signoff/rata_bp_read_skip.toml`` and passed every project check in 103
+minutes. ``make release`` then gave SIGNOFF PASS on both with the release bars
+on the same build, in 42 minutes for all four configurations (record "Closure
+of release 1.4"). At the same commit ``.ci/run`` ran the project's equivalence
+proofs of the 1.4 netlists and passed from a fresh clone with an empty
+``build/`` and an empty ``HOME`` in 1,858 s (31 minutes), beside the clean
+sign-off run. It gave the final DEF files of releases 1.1 and 1.2 byte for
+byte equal to those of r29 to r32, and the 1.4 partition's equal to the one
+behind the sign-off figures (``41ca6cfc...``).
 
 What changed
 ~~~~~~~~~~~~
@@ -29,17 +140,27 @@ What changed
 - The skip is the wrapper parameter ``SKIP_HELD_READS``, set only in the view
   store, so the band banks and the cosine table keep every read and the top's
   logic and layout are those of release 1.2.
-- The ECO adds 18 cells for each view SRAM, 72 in each partition, beside the
-  request registers, with every placed cell locked, and reroutes 184 nets.
-  Each partition's scan chains hold four more flip-flops, one next to each
-  view SRAM's ``request_men``.
-- New checks: ``make check-read-count`` (reads asked for and issued on the
-  workload, at least 65% skipped) and ``make clock-edge-probe`` (the lost
-  clock edge of sign-off's simulator at 7.5 ns). Three planted faults must
-  fail the testbench in every configuration of the release.
-- ``make signoff`` and ``make release`` judge release 1.4. ``make
-  signoff-1.3`` and ``make release-1.3`` judge the 1.2 layouts as release 1.3
-  did.
+- The RTL change is ``eco/read_skip.patch``, which ``make skip-rtl`` applies
+  after the 1.2 patch to a copy in ``build/read_skip``.
+- The ECO (``flow/read_skip.tcl``, ``make skip-part``) adds 18 cells for each
+  view SRAM, 72 in each partition, beside the request registers, with every
+  placed cell of 1.2 locked, and reroutes only the touched nets, 184 of them.
+  Each new flip-flop takes the leaf clock of its view SRAM's ``request_men``
+  and stands just ahead of it in the scan chain, so each partition's chains
+  hold four more flip-flops. ``make skip-top`` merges the routed top of
+  release 1.2, unchanged, with the new partition in ``build/rata_bp_read_skip``.
+- New checks: ``make check-read-count`` counts the reads that each view SRAM
+  is asked for and those that reach its pins on the workload, on the 1.2
+  netlists (its bad input) and on the 1.4 netlists at both grades, and fails
+  below 65% skipped (``runs/read_skip.rst``). ``make clock-edge-probe`` shows
+  the clock edges of ``core_reset`` at 7.5 ns in sign-off's simulator, at
+  7.6 ns, and in the project's simulator, after a 133 MHz sign-off run. Three
+  planted faults must fail the testbench in every configuration of the
+  release.
+- ``make signoff`` and ``make release`` judge the four configurations of
+  release 1.4. ``make signoff-1.3`` and ``make release-1.3`` judge the 1.2
+  layouts at both grades as release 1.3 did, with that release's checks, on
+  the same build.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -98,20 +219,54 @@ Sign-off at the typical corner on the testbench's ``workload`` run.
 No worst slack of any mode, corner or check moved by more than 10 ps. The new
 path into ``request_skip`` has +1.030 ns of setup at 8 ns and +0.530 ns at
 7.5 ns, and the enable's half-cycle path +2.283 and +2.033 ns. The band bank
-read still limits the 133 MHz grade.
+read still limits the 133 MHz grade, with about 0.11 ns of setup or 1.5% of
+the period, so this layout has no faster grade. Only the macros' clock could
+move it.
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-The 133 MHz grade stays open on the same items as in release 1.3. Sign-off's
-simulator loses the falling edge of ``clk`` at 992,377.5 ns in the
-``core_reset`` run at 7.5 ns, so the write slot of address 471 is lost in all
-sixteen view SRAMs and 20 pixels of band 32 differ. The project's simulator
-passes all twelve runs at 7.5 ns (``make check-bench-grade``).
+The 133 MHz grade stays open on the same items as in release 1.3. In the
+clean run ``signoff/bp_partition_read_skip_133.toml`` and
+``signoff/rata_bp_read_skip_133.toml`` passed every timing, power, drop,
+layout, equivalence, design rule and frozen check. Sign-off's simulator loses
+the falling edge of ``clk`` at 992,377.5 ns in the ``core_reset`` run at
+7.5 ns, on the 1.4 RTL as well (``make clock-edge-probe``), so the write slot
+of address 471 is lost in all sixteen view SRAMs and 20 pixels of band 32
+differ. The bench, gate simulation, coverage, mutant and cosine-table fault
+items therefore fail. They stand in ``signoff/pending`` as 'tool:' rows, the
+verdict is SIGNOFF OPEN, and ``make release`` fails on both 133 MHz
+configurations. The project's simulator passes all twelve runs at 7.5 ns on
+the 1.4 RTL and ``core_reset`` on both netlists, after the planted faults fail
+it (``make check-bench-grade``). Coverage and mutants were not run at 7.5 ns.
+They pass at 8 ns on the same RTL and testbench.
 
 No testbench run depends on the ``~wen`` and ``~request_wen`` terms of the
 skip condition, because writes always go to the loading half. Only the
 equivalence proofs cover them.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+The commits after a0db9a1 add checks and records and change no design file.
+``make check-grid-current`` checks the power grid's current density of the
+four 1.4 configurations at the workload's average current against the
+technology LEF's ``DCCURRENTDENSITY AVERAGE`` limit of each layer, with the
+seam bound and the strap currents, after their sign-off runs. Its two bad
+inputs alone are ``make check-grid-current-cases``. In one clean ``make
+signoff SIGNOFF_FLAGS=--record`` at commit 2a777ad the worst segment of the
+1.4 layouts as released was at 0.234 of its limit at 125 MHz and 0.249 at
+133 MHz (0.274 scaled to the fast corner's 1.32 V), so no layout changed
+(record "Power-grid current density of release 1.4"). The current at 1.32 V is
+scaled from the 1.20 V solve rather than solved, and the block was not solved
+fed at the ends of its TopMetal2 straps. Electromigration of signal and clock
+nets was not checked, because the LEF gives no RMS or peak limit.
+
+The equivalence checker cannot leave a compare point out. The proof that the
+1.2 partition differs from the 1.4 RTL only at the four view SRAM enables
+therefore cuts those pins in both designs (same record, section "The four view
+SRAM enables"). ``.ci/run`` passed at commit 2a777ad in 1,349 s (23 minutes),
+with that proof and the bad inputs of the current density check.
 
 Version 1.3
 -----------
@@ -129,14 +284,17 @@ What changed
 ~~~~~~~~~~~~
 
 - Each level has a 133 MHz sign-off configuration (``bp_partition_133``,
-  ``rata_bp_133``) with its design description at 7.5 ns, the locked 133 MHz
-  limits and functional constraints of its own. The top keeps every external
+  ``rata_bp_133``) on the build files of release 1.2, with its design
+  description at 7.5 ns (``designs/LEVEL_133.json``), the locked 133 MHz
+  limits and functional constraints of its own
+  (``constraints/LEVEL_133.func.sdc``). The top keeps every external
   delay in ns and bounds crossings and resets by 7.5 ns. Mode ``shift`` is
   unchanged.
 - The partition's budgets of the new grade come from flat timing of the top at
   7.5 ns: for each port group, the middle of the range between the largest
   time outside the partition and the smallest that its inside paths allow.
-  The 125 MHz budgets stay as they were.
+  The derivation is ``scripts/port_budgets.tcl`` and its result
+  ``runs/port_budgets_133.txt``. The 125 MHz budgets stay as they were.
 - The hand-off package adds ``LEVEL_133.func.sdc`` and ``LEVEL_133.shift.sdc``.
 - The project's equivalence proof of the top leaves ``test_mode`` free, so it
   covers the five SRAM enable gates, and each proof of release 1.2 must first
@@ -184,6 +342,10 @@ takes 6.77 ns of the cycle and is clocked 0.24 ns after the registers at its
 pins, so this layout reaches zero slack at 7.39 ns, and no ECO can move it on a
 frozen clock tree.
 
+To rebuild release 1.3, check out its commit 7495f8b in a fresh clone and run
+``make signoff SIGNOFF_FLAGS=--record`` and then ``make release`` with an
+empty ``build/``.
+
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -224,14 +386,19 @@ What changed
   test mode with ``scan_en`` first, then ``test_mode`` with ``clk`` stopped
   low under ``rst_n``, as the interface document (section "Test") and the
   integration notes give. The cosine table no longer needs loading after a
-  scan test.
+  scan test. Release 1.1 drove the enables straight from scan flip-flops.
 - While ``test_mode`` is 1, a ``COS`` write completes with OKAY and has no
   effect, and a ``COS`` read completes with OKAY and undefined data. Both are
   now specified.
-- The RTL, testbench and flow of release 1.1 are unchanged. The RTL and
-  testbench change is ``eco/sram_idle.patch``, which ``make eco-rtl`` applies
-  to a copy, and ``flow/sram_idle.tcl`` makes the change on each level's
-  routed 1.1 database before fill (``runs/sram_idle.rst``).
+- The RTL, testbench and flow of release 1.1 are unchanged and still rebuild
+  the 1.1 layouts. The RTL and testbench change is ``eco/sram_idle.patch``,
+  which ``make eco-rtl`` applies to a copy in ``build/sram_idle``.
+  ``flow/sram_idle.tcl`` (``make eco-part eco-top``) finds each SRAM's
+  ``A_MEN`` pin by query and places the gate beside it on each level's routed
+  1.1 database before fill, with every placed cell of 1.1 locked, and routes
+  only the touched nets (``runs/sram_idle.rst``). Sign-off's frozen check
+  holds ports, pins, pin order, outline, clock tree and placement to the 1.1
+  start, and no slack moved by more than 0.3 ps.
 - New checks: ``make check-retention`` fills all 21 SRAMs of the final
   netlists, runs a scan test through the eight chains and compares every word
   (release 1.1's netlists, its bad input, lose 9,924 of 10,496 words), and
@@ -239,7 +406,9 @@ What changed
   checksums. The testbench's ``core_reset`` run writes a second cosine table
   in test mode and must still reconstruct band 32 with the first, and it
   fails under the planted fault that removes the table's gate.
-- The hand-off package is built from the 1.2 layouts.
+- The 1.2 layouts are built in ``build/bp_partition_sram_idle`` and
+  ``build/rata_bp_sram_idle``, and the hand-off package, the project's checks
+  and the pictures read them.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -286,12 +455,12 @@ their setup and hold checks apply only with ``A_MEN`` high and the case
 analysis on ``test_mode`` now holds it low. The outline, floorplan, pins,
 clock trees and utilisation are those of 1.1.
 
-To rebuild release 1.2, check out its commit a4a6d8c (tag ``v1.2``) and run
+To rebuild release 1.2, check out its commit a4a6d8c in a fresh clone and run
 ``make signoff SIGNOFF_FLAGS=--record`` and then ``make release`` with an
-empty ``build/``. Release 1.1 is rebuilt from its commit b01f665 (tag
-``v1.1``) with ``make signoff SIGNOFF_FLAGS=--record``, and release 1.0 from
-its commit 0d96724 (tag ``v1.0``) with ``make signoff``. The README gives the
-reasons for the flag.
+empty ``build/``. The flag is needed because that commit's
+``runs/signoff.csv`` has no rows for the 1.2 configurations yet. The record
+"Closure of release 1.2" also gives the rebuilds of releases 1.1 and 1.0 from
+their own commits on this machine.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -319,13 +488,14 @@ Known limitations
 Version 1.1
 -----------
 
-Version 1.1 lays out both levels of Rata-BP again with wire parasitics that
-match sign-off's, and hands off timing views that match the routed layout.
-The RTL is unchanged (frozen at commit 6bfd9cc). It is built from commit
-b01f665, where one ``make signoff`` from a fresh clone gave SIGNOFF PASS at
-both levels and passed every project check, and ``make release`` then gave
-SIGNOFF PASS at both levels with the release bars on the same build (runs
-r29 and r30, record "Closure of release 1.1").
+Version 1.1 lays out both levels of Rata-BP again from synthesis with wire
+parasitics that match sign-off's, and hands off timing views that match the
+routed layout. The RTL is unchanged (frozen at commit 6bfd9cc). It is built
+from commit b01f665, where one ``make signoff`` from a fresh clone gave
+SIGNOFF PASS at both levels and passed every project check, and ``make
+release`` then gave SIGNOFF PASS at both levels with the release bars on the
+same build (runs r29 and r30, records "Closure of release 1.1" and "Wire
+parasitics in the flow").
 
 What changed
 ~~~~~~~~~~~~
@@ -401,8 +571,12 @@ their edges, because pin placement follows the placed netlist, and 51 of its
 192 inputs now have an antenna diode inside (integration notes, section
 "Outline and pins").
 
-To rebuild release 1.0, check out its commit 0d96724 (tag ``v1.0``) and run
-``make signoff`` with an empty ``build/``.
+To rebuild release 1.1, check out its commit b01f665 in a fresh clone and run
+``make signoff SIGNOFF_FLAGS=--record`` with an empty ``build/``, as its
+closure run did. That commit's ``runs/signoff.csv`` still holds release 1.0's
+figures, so a run without the flag fails sign-off's ``record`` check on the
+partition (setup slack +0.654 ns against +0.486 ns recorded) and with it the
+top's ``levels`` check.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -457,7 +631,10 @@ flat timing across the partitions, scan shift of all eight chains, unknown
 values after reset, hold buffer area, the physical targets, the cell list and
 the hand-off package. ``signoff run --release`` then gave SIGNOFF PASS at both
 levels on the same build. The verdicts and check lines are kept in the run
-records, in "Closure" and "Release".
+records, in "Closure" and "Release 1.0".
+
+To rebuild release 1.0, check out its commit 0d96724 in a fresh clone and run
+a plain ``make signoff`` with an empty ``build/``.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

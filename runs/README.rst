@@ -455,6 +455,17 @@ on the working tree just before that commit.
      - 272,160
      - `view reads skipped when the word is held <read_skip.rst>`_,
        `closure of release 1.4 <closure_1_4.rst>`_
+   * - 1.5 top
+     - top
+     - 105e0ed
+     - grid ECO on r32, GDS
+     - +0.601
+     - 0
+     - +0.104
+     - n/a
+     - 0
+     - 604,239
+     - `supply feed of release 1.5 <grid_feed.rst>`_
 
 Release 1.3 made no layout run. It signs off r31 and r32 at a second speed
 grade, with ``clk`` at 7.5 ns, in the sign-off runs ``bp_partition_133`` and
@@ -482,3 +493,14 @@ four 1.4 sign-off runs and the layouts' supply wires and vias, against the
 technology LEF's limits. No segment is over its limit (worst 0.249 at
 133 MHz), so no layout changed (`power-grid current density of release 1.4
 <grid_current.rst>`_).
+
+Release 1.5 made one layout run, the 1.5 top in ``build/rata_bp_wide_grid``.
+It is a metal-only ECO on r32's routed database before fill, which draws the
+top's TopMetal2 supply straps and their pins from edge to edge of the outline
+and their TopVia2 arrays again at every crossing. It adds no cell and
+touches no signal net, so its flow figures equal r32's. Before it, the 1.4
+layouts were measured fed as their parents feed them, in runs of power and
+ir alone. Both grades are signed off in ``bp_partition_wide_grid``,
+``rata_bp_wide_grid`` and their ``_133`` configurations, each level fed as its
+parent feeds it (`supply feed of release 1.5 <grid_feed.rst>`_).
+

@@ -144,8 +144,8 @@ in ``wire_rc.rst``, section "Flow against sign-off".
 Releases 1.1 and 1.0 from their own commits
 -------------------------------------------
 
-After the 1.2 runs, fresh clones of commits b01f665 (tag ``v1.1``) and 0d96724
-(tag ``v1.0``), each with an empty build folder, were built with ``make
+After the 1.2 runs, fresh clones of commits b01f665 and 0d96724, each with an
+empty build folder, were built with ``make
 THREADS=8`` and then signed off with ``make signoff THREADS=8``, one after the
 other. These clones had no locked limits folder beside them, so sign-off's
 ``lock`` check was N/A in these four runs alone.

@@ -9,6 +9,13 @@ layouts, as they were released (partition ``41ca6cfc...``, top r32's
 figures that chip integration needs. No segment is over its limit, so no
 layout changed and no release was made.
 
+
+Release 1.5 judges its own four configurations, each level fed as its parent
+feeds it, with the top's strap ends, and replaces the seam bound below with
+the partition's own figure (record "Supply feed of release 1.5"). The limits
+are those of the kit's process specification (section "Maximum Current
+Densities"), rated for 11 years at 105 C, with the via limits per via.
+
 Run
 ---
 

@@ -64,6 +64,32 @@ bp_partition_sram_idle,setup_slack_ns,0.654707
 bp_partition_sram_idle,synth_cells,11371
 bp_partition_sram_idle,timed_endpoints,10506
 bp_partition_sram_idle,wire_length_um,776665
+bp_partition_wide_grid,bench_updates_per_cycle,28.77
+bp_partition_wide_grid,cell_area_um2,272160
+bp_partition_wide_grid,core_area_um2,1.04404e+06
+bp_partition_wide_grid,die_area_um2,1.0624e+06
+bp_partition_wide_grid,excepted_endpoints,0
+bp_partition_wide_grid,exceptions,4
+bp_partition_wide_grid,hold_slack_ns,0.095098
+bp_partition_wide_grid,period_ns,8
+bp_partition_wide_grid,power_mw,30.8192
+bp_partition_wide_grid,setup_slack_ns,0.654617
+bp_partition_wide_grid,synth_cells,11409
+bp_partition_wide_grid,timed_endpoints,10522
+bp_partition_wide_grid,wire_length_um,780102
+bp_partition_wide_grid_133,bench_updates_per_cycle,28.77
+bp_partition_wide_grid_133,cell_area_um2,272160
+bp_partition_wide_grid_133,core_area_um2,1.04404e+06
+bp_partition_wide_grid_133,die_area_um2,1.0624e+06
+bp_partition_wide_grid_133,excepted_endpoints,0
+bp_partition_wide_grid_133,exceptions,4
+bp_partition_wide_grid_133,hold_slack_ns,0.095098
+bp_partition_wide_grid_133,period_ns,7.5
+bp_partition_wide_grid_133,power_mw,32.5792
+bp_partition_wide_grid_133,setup_slack_ns,0.171799
+bp_partition_wide_grid_133,synth_cells,11409
+bp_partition_wide_grid_133,timed_endpoints,10522
+bp_partition_wide_grid_133,wire_length_um,780102
 rata_bp,bench_updates_per_cycle,28.77
 rata_bp,cell_area_um2,604193
 rata_bp,core_area_um2,1.63142e+06
@@ -134,3 +160,31 @@ rata_bp_sram_idle,setup_slack_ns,0.612424
 rata_bp_sram_idle,synth_cells,24181
 rata_bp_sram_idle,timed_endpoints,25288
 rata_bp_sram_idle,wire_length_um,2.78861e+06
+rata_bp_wide_grid,bench_updates_per_cycle,28.77
+rata_bp_wide_grid,cell_area_um2,604239
+rata_bp_wide_grid,core_area_um2,1.63142e+06
+rata_bp_wide_grid,die_area_um2,6.13767e+06
+rata_bp_wide_grid,excepted_endpoints,346
+rata_bp_wide_grid,exceptions,12
+rata_bp_wide_grid,hold_slack_ns,0.12646
+rata_bp_wide_grid,max_delays_ns,8
+rata_bp_wide_grid,period_ns,8
+rata_bp_wide_grid,power_mw,185.279
+rata_bp_wide_grid,setup_slack_ns,0.612424
+rata_bp_wide_grid,synth_cells,24181
+rata_bp_wide_grid,timed_endpoints,25288
+rata_bp_wide_grid,wire_length_um,2.78861e+06
+rata_bp_wide_grid_133,bench_updates_per_cycle,28.77
+rata_bp_wide_grid_133,cell_area_um2,604239
+rata_bp_wide_grid_133,core_area_um2,1.63142e+06
+rata_bp_wide_grid_133,die_area_um2,6.13767e+06
+rata_bp_wide_grid_133,excepted_endpoints,346
+rata_bp_wide_grid_133,exceptions,12
+rata_bp_wide_grid_133,hold_slack_ns,0.12646
+rata_bp_wide_grid_133,max_delays_ns,7.5
+rata_bp_wide_grid_133,period_ns,7.5
+rata_bp_wide_grid_133,power_mw,196.097
+rata_bp_wide_grid_133,setup_slack_ns,0.112425
+rata_bp_wide_grid_133,synth_cells,24181
+rata_bp_wide_grid_133,timed_endpoints,25288
+rata_bp_wide_grid_133,wire_length_um,2.78861e+06
