@@ -31,9 +31,10 @@ check passed but the bad inputs of the current density check, which read the
 run failed. Commit e48c57c takes them on the partition layout of the release
 under check. ``make release`` on the build of 105e0ed gave SIGNOFF PASS on
 both 125 MHz configurations (32 and 33 passed, record included) and SIGNOFF
-FAIL on both 133 MHz ones on the tool items, in 39 minutes.
-``.ci/run`` passed at 105e0ed in 1,858 s, beside the clean run
-(``runs/grid_feed.rst``).
+FAIL on both 133 MHz ones on the tool items, in 39 minutes. The same clean
+run at e48c57c made the same layouts and figures, passed every project check
+and exited 0 in 125 minutes. ``.ci/run`` passed at 105e0ed in 1,858 s and at
+191bfbb in 2,130 s (``runs/grid_feed.rst``).
 
 What changed
 ~~~~~~~~~~~~

@@ -337,7 +337,24 @@ PASS on ``bp_partition_wide_grid`` (32 passed) and ``rata_bp_wide_grid``
 configurations on the tool items (bench, coverage, mutants, gatesim, faults
 and the top's levels), as in release 1.4.
 
-``.ci/run`` passed at 105e0ed in 1,858 s, beside the clean run. It builds the
+The same ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a fresh clone
+with an empty ``build/`` at commit e48c57c ran for 7,461 s, beside the release
+run and CI, and exited 0:
+
+- Every final DEF equals the run at 105e0ed, the 1.5 top's included
+  (``bb28131d...``), and ``runs/signoff.csv`` came out unchanged.
+- SIGNOFF PASS on ``bp_partition_wide_grid`` (31 passed) and
+  ``rata_bp_wide_grid`` (32 passed), and SIGNOFF OPEN on both ``_133``
+  configurations on the 'tool:' rows alone. In ``grid-before`` the 1.4
+  partition gave PASS and its twin OPEN, as before.
+- Every project check passed after rejecting its bad input, the current
+  density check included (worst ratios 0.233, 0.639, 0.247 and 0.678).
+
+``make release`` was not run again on this build; the run at 105e0ed made the
+same layouts and configurations.
+
+``.ci/run`` passed at 105e0ed in 1,858 s, beside the first clean run, and at
+191bfbb, with the documents of this record, in 2,130 s. It builds the
 grid ECO and runs the 1.5 top's layout and frozen checks and the partition's
 configuration up to design. It does not run the drop of the new
 configurations, because the top's power needs the partition's whole sign-off
