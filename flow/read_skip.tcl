@@ -1,18 +1,4 @@
-# View reads skipped when the word is already held
-#
-# Functional ECO of release 1.4 on the routed partition of release 1.2, before
-# fill. For each view SRAM the stage finds the macro and its request registers
-# by query, and adds the logic of the patched wrapper:
-#
-#   request_skip <= men & ~wen & request_men & ~request_wen & (addr == request_addr)
-#   A_MEN = request_men & ~request_skip & ~test_mode
-#
-# The compare is nine XOR gates, three NOR3 gates, a NOR2 of the two write
-# enables, two NAND3 gates and a NOR2, into one scan flip-flop; one NOR2B then
-# takes the skip out of the gated enable of release 1.2. Every placed cell
-# keeps its place, the new flip-flop is clocked from the leaf net of
-# request_men and goes just ahead of request_men in its scan chain, and only
-# the touched nets are routed again.
+# Read skip ECO
 
 set results $::env(RESULTS)
 source $::env(FLOW_DIR)/settings_$::env(LEVEL).tcl

@@ -1,16 +1,4 @@
-# The top's supply straps brought to the outline and widened (metal-only grid ECO)
-#
-# Release 1.5 works on the routed top of release 1.4, before fill (START_DB).
-# Every TopMetal2 strap of VDD and VSS is drawn again from the west edge of the
-# outline to the east edge, at its centre and pitch, STRAP_WIDTH um wide, and
-# so is the block pin that it carries. Every TopVia2 via is removed and drawn
-# again as a full array at every crossing of a TopMetal2 strap with a
-# TopMetal1 shape of the same net: the top's own straps and the partitions'
-# supply pins. Every object is found by query. No cell, no other layer and no
-# other via changes, and no signal net is touched; the stage checks this
-# before it writes the database.
-#
-# Environment: RESULTS, START_DB, STRAP_WIDTH (um).
+# Grid ECO of the top
 
 set results $::env(RESULTS)
 file mkdir $results/reports
@@ -19,6 +7,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
+# Read the strap width, given in um
 set strap_width [expr {round($::env(STRAP_WIDTH) * $dbu)}]
 set strap_layer [$tech findLayer TopMetal2]
 set below_layer [$tech findLayer TopMetal1]

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Runs of the testbench in the project's simulator, at a design's clock period
-
-The sign-off command runs the testbench in its own simulator. This script runs
-the same bench, with the same runs and the design's first clock period, in the
-project's simulator, on the RTL of a source folder or on gate netlists, so that
-a run can be judged where the sign-off command's simulator cannot serve. The
-file list is the bench's own (tb/bench.f), with its RTL and bench paths taken
-from the source folder; netlists take the place of the RTL. A run passes when
-the simulator exits with 0 and the bench's last verdict line is BENCH PASS.
-"""
+"""Testbench runs at a clock period"""
 
 import argparse
 import json

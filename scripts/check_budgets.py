@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Partition port budgets against their derivation
-
-Reads the budget table that scripts/port_budgets.tcl writes from flat timing
-and the partition's functional constraints, and checks that every group's
-maximum input or output delay is the derived budget and lies between the
-group's largest outside time and smallest allowed time.
-"""
+"""Partition port budget check"""
 
 import argparse
 import re

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Render reStructuredText files with docutils and fail on any error or warning
-
-Each file is parsed and written to HTML in memory, as a reader's tool would
-render it; every system message of level WARNING or above is printed with
-its file and line, and counts as a failure. A file that cannot be read fails.
-"""
+"""Document render check"""
 
 import io
 import sys

@@ -1,9 +1,7 @@
-# Flat design of the top with every partition under it, for the project's own timing checks
-# Sourced by scripts/flat_timing.tcl and scripts/port_budgets.tcl after they set partitions and define fail.
-# It reads the slow and fast views, links the top with the partition netlist under each instance, defines the
-# scenes func_slow, func_fast, shift_slow and shift_fast, and reads each level's extracted wires.
+# Flat design of the top
 
 # Check the inputs
+# The sourcing script sets partitions and defines fail before it sources this file.
 foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF SDC_FUNC SDC_SHIFT KIT_DIR} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         fail "no $name ([expr {[info exists ::env($name)] ? $::env($name) : "not set"}])"

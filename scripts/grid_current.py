@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Power-grid current density against the technology LEF's limits
-
-Reads, for each configuration, the supply current files that sign-off's ir
-check writes (ir/VDD.current.csv and ir/VSS.current.csv, one line for each
-grid segment and via, in amperes) and the supply shapes of the same layout,
-which scripts/grid_shapes.tcl writes by query of sign-off's database. Each
-wire segment's current is divided by the drawn width of the supply wire that
-it lies on, and each via's current by the cut count of that via's own
-definition. The limits are the DCCURRENTDENSITY AVERAGE of each layer in the
-technology LEF: mA per um of width on routing layers, mA per cut on cut layers.
-
-The check fails on a ratio above 1 at sign-off's supply or at the fast
-corner's supply (currents scaled in proportion to the supply), on a layer that
-carries current and has no limit, on a segment whose wire or via is not in
-the layout, on an unparsed line, and on a missing or empty file.
-"""
+"""Power-grid current density check"""
 
 import argparse
 import csv

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs of the power-grid current density check
-
-Writes two small ir folders under tests/cases/ from the supply current files
-of a sign-off run of the 1.4 partition (bp_partition_read_skip), whose layout
-is frozen, so that the rows keep naming wires and vias of that layout:
-
-  grid_current_over    the first rows of each net's file and the worst row of
-                       each layer, with the current of the worst Metal1 row of
-                       VDD raised to 1.5 times what the layer's limit allows
-                       over that rail's width
-  grid_current_broken  the same rows with one line cut short
-
-Each folder also gets the supply line of the solve's log and the level's
-power figure, which the check reads beside the current files.
-
-    python3 scripts/grid_current_cases.py --signoff build/signoff/bp_partition_read_skip --out tests/cases
-"""
+"""Bad inputs of the current density check"""
 
 import argparse
 import csv

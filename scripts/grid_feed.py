@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop of each level as configured and as its parent feeds it
-
-Reads the ir items of sign-off's report.json for each run named with --run
-NAME=FOLDER and writes one table (reStructuredText) of the drop of each
-level, grade and net, with the place of the worst drop:
-
-- release 1.4 as configured (every supply pin held at the supply);
-- release 1.4 fed as its parent feeds it (the top at its strap ends, the
-  partition at the top's crossings) and the top fed from its west ends alone;
-- release 1.5 as signed off.
-
-From the top's VDD figures at 133 MHz it derives the strap width at which
-the top would just meet its share, taking the drop along the straps to scale
-with one over their width, and it says whether the plan's rule for widening
-is met: the top over its share on either rail at either grade, or the two
-levels together over 3%, fed as their parents feed them.
-
-It fails on a missing report, run or item and on an item it cannot parse.
-"""
+"""Supply drop by feed"""
 
 import argparse
 import json

@@ -1,18 +1,4 @@
-# Supply shapes and vias of a layout, for the power-grid current density check
-#
-# Reads the database that sign-off's ir check solved (ODB) and writes one line
-# for each drawn shape of the supply nets VDD and VSS to OUT, in um:
-#   wire NET LAYER XMIN YMIN XMAX YMAX KIND        special wire (rail, strap)
-#   pin  NET LAYER XMIN YMIN XMAX YMAX BLOCK       block pin of the layout
-#   ipin NET LAYER XMIN YMIN XMAX YMAX CLASS INST  pin of an instance (macro,
-#                                                  partition or cell)
-#   via  NET X Y NAME BOTTOM CUT TOP CUTS          via, with the number of cut
-#                                                  shapes in its own definition
-#   inst NAME MASTER ORIENT X Y                    placement of a macro or
-#                                                  partition: orientation and
-#                                                  the offset of its transform
-#   die XMIN YMIN XMAX YMAX                        the layout's outline
-# Environment: ODB, OUT.
+# Supply shapes of a layout
 
 set odb $::env(ODB)
 set out_file $::env(OUT)

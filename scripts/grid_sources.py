@@ -1,27 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of each level's supply, as its parent feeds it
-
-Reads the supply shapes of the top's layout, and of the partition's, as
-scripts/grid_shapes.tcl writes them by query of a database, and writes the
-feed points of sign-off's ir check ([power] sources.NET) as TOML files for a
-configuration to include:
-
-- top: on TopMetal2, at the west and east end of every strap of the net
-  (--ends west keeps the west ends alone, as information for the integrator);
-- partition: on TopMetal1, at the centre of every TopVia2 array that the top
-  drops on a partition's supply pin, in the partition's own coordinates.
-
-Nothing is typed in. The script stops if:
-- a net's TopMetal2 straps and its block pins differ in count or place, or a
-  strap is not one straight piece along x;
-- with --outline, a strap end is not on the outline;
-- a partition is placed in any orientation but R0;
-- a crossing of a top strap with a partition pin of the same net has no
-  TopVia2 array, or an array lies off every crossing;
-- the four partitions' crossings differ in the partition's coordinates;
-- with --part-shapes, a feed point lies on no TopMetal1 wire of the net in
-  the partition's own layout.
-"""
+"""Supply feed points"""
 
 import argparse
 import sys

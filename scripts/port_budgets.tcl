@@ -1,19 +1,4 @@
-# Port budgets of the partition, derived from flat timing
-#
-# Reads the top with every partition under it (scripts/flat_design.tcl) and, for each partition pin, finds the
-# worst setup path through it in mode func at the slow and the fast corner. Each path splits into the time it
-# spends outside the partition and the time inside, counted as the partition's stand-alone constraints count
-# them: from the partition's mean clock arrival, which is where its stand-alone reference register stands.
-#
-#   input pin:  outside = arrival at the first pin inside the partition - mean clock arrival of the partition
-#   output pin: outside = period - setup uncertainty + mean clock arrival - required time at the last pin inside
-#   both:       allowed = outside + flat slack, the largest budget under which the path's inside part still meets
-#
-# Both count the partition's own wire between the port and its port buffer as outside, which overstates the
-# outside by a few ps. A group of pins shares one budget, which must be at least the largest outside time of its
-# pins and at most the smallest allowed time. The budget is the middle of that range at the slow corner, rounded
-# to 0.1 ns, so that the stand-alone partition and the rest of the worst path each keep half of the spare time.
-# Hold has no period in it, and the minimum budgets stay at 0 ns.
+# Partition port budgets
 
 set report $::env(REPORT)
 set partitions {u_part0 u_part1 u_part2 u_part3}

@@ -1,31 +1,5 @@
 #!/usr/bin/env python3
-"""Bound on the capacitance from a partition's Metal5 signals to the top's TopMetal2 straps
-
-The partition is extracted without the top's metal above it. Its Metal5
-signal wires run along x, as the top's TopMetal2 straps do, so a wire can lie
-under a strap for the whole of a run. This reads the partition's routed DEF
-(signal wires on Metal5), the strap bands over it (the y of each TopVia2
-crossing in the partition's feed points, one band of the strap's width at
-each), the partition's extraction (each net's total capacitance) and the
-technology LEF, and bounds the added capacitance of every net:
-
-    C <= L * 2 pi eps / acosh(h / a)
-
-L is the net's Metal5 length under a strap. A round wire of radius a, the
-half diagonal of the Metal5 wire's section (width from the DEF, THICKNESS
-from the LEF), encloses the wire, with its axis h below the bottom of
-TopMetal2 (HEIGHT and THICKNESS in the LEF). Its capacitance to an endless
-plane there bounds the wire's capacitance to a strap of any width, because
-a larger conductor and fewer other conductors never lower it. eps is the
-dielectric's permittivity as the LEF's TopMetal2 area capacitance gives it
-(CPERSQDIST times its HEIGHT).
-
-With --write-spef it writes a copy of the extraction with each net's bound
-added as a grounded capacitance at its driver, for timing the bound.
-
-It fails on a missing file or layer value and on a net it cannot find in the
-extraction.
-"""
+"""Strap coupling bound"""
 
 import argparse
 import math

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the current at each end of the top's supply straps
-
-Reads the JSON figures of the current density check (make
-check-grid-current) and writes a reStructuredText csv-table of the west and
-east end current of every TopMetal2 strap at both grades, for the
-integration notes.
-"""
+"""Strap end current table"""
 
 import argparse
 import json
