@@ -141,7 +141,7 @@ each file names its source.
 The external delays of the top are the same in ns in both grades, and so are
 the partition's in mode ``shift``. The partition's functional budgets of the
 133 MHz grade are derived from flat timing at 7.5 ns and differ from the
-125 MHz ones (integration notes, section "Port budgets"). The two shift files
+125 MHz ones ("Integration notes", section "Port budgets"). The two shift files
 of a level are written from one working file and are identical.
 
 Every input is driven by the kit cell ``sg13g2_buf_4`` through
