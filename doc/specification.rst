@@ -572,9 +572,7 @@ middle of the strip left too few tracks for the load and band store buses
 (run records, top-level congestion). The projection stream's pins are on the
 west edge, the pixel stream's on the east edge, and the APB, clock, reset and
 test pins on the north edge, none of them on TopMetal1. The top routes signals
-up to TopMetal1 and its supply on TopMetal2. The static drop of 3% allowed on
-each rail is shared as 2.0% inside a partition and 1.0% in the top's own grid,
-because the drops of the two levels add.
+up to TopMetal1 and its supply on TopMetal2.
 
 The measured cells fix the outline's area at 63% and 62% utilisation, so the
 ratio follows from the width alone. A 2:1 outline of 6.14 mm2 would be
@@ -603,6 +601,59 @@ Hold is repaired at the top only on extracted wires, in the ECO stage, with
 0.08 ns in hand. The estimates of placement and global routing put the core
 tree's registers up to 0.3 ns later than extraction does, and in mode ``shift``
 repair on them padded every path between the two trees.
+
+Power grid
+----------
+
+Both levels build the same grid up to TopMetal1. Metal1 rails run along the
+edges of the cell rows, Metal5 straps over each SRAM cross its upright Metal4
+supply pins, and vertical TopMetal1 straps join the rails and the Metal5
+straps. The partition's TopMetal1 straps are its supply pins. The top adds
+horizontal TopMetal2 straps, which are the block's supply pins. Wherever a
+TopMetal2 strap crosses a TopMetal1 strap or partition pin of its own net, a
+TopVia2 array joins the two.
+
+.. table:: Supply grid (um, pitch between two straps of one net)
+
+   =========  ===========  ==========  ======  ======  =======================
+   Layer      Level        Direction   Width   Pitch   Use
+   =========  ===========  ==========  ======  ======  =======================
+   Metal1     both         horizontal  0.44    7.56    rails on the row edges
+   Metal5     both         horizontal  2.20    12.00   straps over the SRAMs
+   TopMetal1  both         vertical    2.20    75.60   partition's supply pins
+   TopMetal2  ``rata_bp``  horizontal  4.00    75.60   block's supply pins
+   =========  ===========  ==========  ======  ======  =======================
+
+The two nets alternate at half the pitch, so the top has 23 ``VSS`` and 22
+``VDD`` straps on TopMetal2, centred from y 17.38 um to 1,680.58 um. From
+release 1.5 on they run, with the supply pins that they carry, from the west
+edge of the outline to the east edge (x 0 to 3,576.48 um). TopMetal2 is the
+kit's top layer and the abstract blocks it over the whole outline, so your grid
+can reach the pins only at their ends, and it must feed both ends of every
+strap. The integration notes give the current at each end (section "Feeding
+the block").
+
+The static drop allowed on each rail is 3% of the supply, shared as 2.0% inside
+a partition and 1.0% in the top's own grid, because the drops of the two levels
+add. Each level is judged fed as its parent feeds it, a partition at the top's
+TopVia2 arrays on its pins and the top at both ends of every strap. On the
+release 1.4 layouts fed this way, ``VDD`` at 133 MHz is the worst case of both
+levels (run record "Supply feed of release 1.5", sections "Before the ECO" and
+"Strap width"). The partition drops 0.117%, as much as with its pins held at
+the supply, because the top's crossings feed its TopMetal1 straps every
+75.60 um along their length. The top drops 0.856%, and with every strap held
+at the supply only 0.133%, so 0.723% lies along the TopMetal2 straps. The
+straps are widened only if the top exceeds its share on either rail at either
+grade, or both levels together exceed 3%. Neither holds, with 0.973% for both
+levels. The drop along the straps falls as one over their width, so the top
+would just meet its share at 4.00 x 0.723 / (1.0 - 0.133) = 3.34 um, and the
+straps keep 4.00 um.
+
+Release 1.5 moves every feed point up to 4.80 um out to the outline, which
+adds 0.004% to 0.006% on each rail and grade and leaves the top 0.14% of its
+share. The integration notes give the drop of every rail and grade (section
+"IR drop") and the current density with its basis (section "Supply currents
+and current density").
 
 Functional ECO
 --------------
@@ -636,3 +687,14 @@ which is clocked from ``request_men``'s leaf net and stitched just ahead of
 out of the 1.2 enable. The stage reroutes 184 nets (``runs/read_skip.rst``).
 The top's routed database of release 1.2 is not edited, and its
 configurations read the new partition's views.
+
+Release 1.5 (commit e48c57c) is the third, a metal-only grid ECO on the top's
+routed database of release 1.4 (that of release 1.2) before fill.
+``flow/wide_grid.tcl`` finds the 45 TopMetal2 straps of ``VDD`` and ``VSS`` and
+their TopVia2 arrays by query, and draws each strap and its supply pin again
+from x 0 to 3,576.48 um, at the same centre and width. It then draws a TopVia2
+array again at every crossing with a TopMetal1 shape of the same net, 2,153
+arrays with 4,306 cuts as before, of which 657 lie on the top's own TopMetal1
+straps and 1,496 on the partitions' pins. The ECO adds no cell and changes no
+signal wire, and only ``VDD`` and ``VSS`` are rerouted (run record "Supply feed
+of release 1.5", section "Grid ECO"). The partition is that of release 1.4.
