@@ -9,8 +9,10 @@ reading of the plan and the requirements, rows E1 to E3 from the review of
 the change of release 1.2, which holds every SRAM idle in test mode, and rows
 G1 to G3 from the review of the 133 MHz speed grade of release 1.3, and rows
 H1 to H3 from the review of the held-read skip of release 1.4, commit a0db9a1 (H3 is an
-observation with no failing case), and rows J1 to J3 from the review of the
-supply feed of release 1.5 (J2 is answered with no change).
+observation with no failing case), rows J1 to J3 from the review of the
+supply feed of release 1.5 (J2 is answered with no change), and rows K1 to
+K3 from a reading of the hand-off package of release 1.5 as the SoC receives
+it.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,33 @@ supply feed of release 1.5 (J2 is answered with no change).
      - ``make grid-before`` (release 1.4 fed at its strap ends at both
        grades, ``scripts/grid_feed.py``) and the 133 MHz sign-off of
        ``rata_bp_wide_grid_133``
+   * - K1
+     - The package's README still describes release 1.4. It names the 1.4
+       databases and targets and says nothing of the supply pins that now
+       run to the outline or of the feed that they need.
+     - medium
+     - ``doc/handoff.rst`` describes release 1.5: the commit of its layouts,
+       the database and make target behind each file, and the supply pins
+       with their feed.
+     - ``make check-handoff``, which holds the package's README to
+       ``doc/handoff.rst`` and every file and section that it names to the
+       package
+   * - K2
+     - An integrator who receives only ``build/handoff/`` gets the new supply
+       pins in the LEF but not the rule to feed both ends of every strap, the
+       current at each end, the port budgets, the insertion delays or the
+       resets.
+     - high
+     - The package carries the integration notes and the interface document
+       as copies of ``doc/integration.rst`` and ``doc/interface.rst``, each
+       under a line that names its source.
+     - ``make check-handoff``, whose bad input is a copy of the package
+       without ``integration.rst``
+   * - K3
+     - The integration notes give the worst current density ratios with no
+       rating, although the block's slow corner is 125 C and the kit rates
+       its limits at 105 C.
+     - medium
+     - The notes give the rating (11 years at 105 C), the headroom of the
+       worst ratio and its cause, the feed at the strap ends.
+     - "Integration notes", section "Supply currents and current density"

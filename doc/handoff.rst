@@ -9,21 +9,29 @@ constraints. You need only the ``rata_bp`` folder to place and time the block
 as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
-``make handoff`` writes the package of release 1.4 to ``build/handoff/`` from
-the databases of release 1.4, and copies this document into it as
-``README.rst``. Every SRAM is idle in test mode, as in release 1.2, and each
-view SRAM of the partition no longer reads again a word that its macro already
-holds. The partition's layout, netlist, abstract, timing models and
-parasitics are therefore new. The top's layout and netlist are those of
-release 1.2 (run r32), and its GDS merges them with the new partition. The
-top's timing models and parasitics are written again with the new partition's
-views. The layouts and views serve both speed grades, 125 MHz and 133 MHz,
-and only the constraints differ. ``make handoff`` builds whatever is out of
-date first. The table names the target that writes each file, and ``LEVEL``
-stands for ``bp_partition`` or ``rata_bp``.
+This package holds release 1.5, whose layouts, netlists and timing views are
+those of commit e48c57c and serve both speed grades, 125 MHz and 133 MHz. Only
+the constraints differ between the grades. The partition is that of release
+1.4. The top is the routed top of release 1.4 after a metal-only grid ECO,
+which runs its supply pins to the west and east edges of the outline. Its
+cells, signal wires and netlist are those of release 1.4, sign-off finds
+every slack as it was, and its GDS merges the 1.4 partition.
+
+The integration notes (``integration.rst``) and the interface document
+(``interface.rst``) come with this README. The integration notes give the
+block's outline, pins, supply feed, drop, clocks, port budgets and resets, and
+the interface document gives its ports, registers and stream formats.
 
 Contents
 --------
+
+``make handoff`` in the project's repository writes this package to
+``build/handoff/``, and builds whatever is out of date first. It copies the
+three documents under a first line that names their source. The table names
+the make target that writes each file, and the database it comes from:
+``build/bp_partition_read_skip`` for the partition and
+``build/rata_bp_wide_grid`` for the top. ``LEVEL`` stands for
+``bp_partition`` or ``rata_bp``.
 
 .. list-table::
    :header-rows: 1
@@ -35,23 +43,23 @@ Contents
    * - ``LEVEL/LEVEL.gds``
      - final layout with the kit's cells and SRAMs merged in, and at the top
        the partition's layout as well
-     - ``skip-part``, ``skip-top``
+     - ``skip-part``, ``grid-top``
    * - ``LEVEL/LEVEL.v``
      - final netlist without fill cells, in which the top instantiates
        ``bp_partition`` as a module it does not define
-     - ``skip-part``, ``skip-top``
+     - ``skip-part``, ``grid-top``
    * - ``LEVEL/LEVEL.lef``
      - abstract, with every layer that the level uses blocked over its
-       outline
-     - ``skip-part``, ``views-top``
+       outline, and the supply pins
+     - ``skip-part``, ``grid-top``
    * - ``LEVEL/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at each corner, each written in a session with that
        corner alone
-     - ``skip-part``, ``views-top``
+     - ``skip-part``, ``grid-top``
    * - ``LEVEL/LEVEL_slow_rc.spef``, ``LEVEL_typ_rc.spef``,
        ``LEVEL_fast_rc.spef``
      - extracted parasitics of each corner
-     - ``skip-part``, ``views-top``
+     - ``skip-part``, ``grid-top``
    * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
      - stand-alone constraints of the functional and the scan shift mode,
        125 MHz grade
@@ -65,9 +73,24 @@ Contents
    * - ``scripts/check_cells.py``
      - rejects any instance outside the approved cell list
      - ``handoff``
-   * - ``README.rst``
-     - this document
+   * - ``README.rst``, ``integration.rst``, ``interface.rst``
+     - this document, the integration notes and the interface document
      - ``handoff``
+
+Supply pins
+-----------
+
+The block's supply pins are its 23 ``VSS`` and 22 ``VDD`` straps on
+TopMetal2, 4.00 um wide, which run along x from the west edge of the outline
+to the east edge (x 0 to 3,576.48 um). The abstract blocks TopMetal2 over the
+whole outline, so your grid can reach them only at their ends. You must feed
+both ends of every strap, each with a TopMetal2 strap of your own at least
+4.00 um wide, centred on the pin and abutted to its end at the outline.
+
+The drop and current figures of the block assume this feed. The strap
+centres, the current at each end, the drop of each level and the current
+density with its basis are given in "Integration notes", sections "Power",
+"Feeding the block", "IR drop" and "Supply currents and current density".
 
 Corners
 -------
@@ -213,11 +236,11 @@ the line below:
 Checks
 ------
 
-The package passed these checks on the layouts of release 1.4, the
-partition's ECO on run r31 (``build/bp_partition_read_skip``) and the top of
-run r32 with it (``build/rata_bp_read_skip``), in the clean sign-off run of
-the release (release notes, version 1.4). As in release 1.3, the 133 MHz
-grade's sign-off runs are open on testbench items alone.
+The layouts and views of this package passed these checks in the clean
+sign-off run of release 1.5 at commit e48c57c. As in releases 1.3 and 1.4,
+the 133 MHz grade's sign-off runs are open on testbench items alone. The
+checks of the package's documents were added afterwards and passed on a build
+whose layouts equal those of e48c57c file for file.
 
 .. list-table::
    :header-rows: 1
@@ -227,29 +250,31 @@ grade's sign-off runs are open on testbench items alone.
      - Command
      - Result
    * - Sign-off, whole runs at both levels, 125 MHz
-     - ``signoff run signoff/bp_partition_read_skip.toml``,
-       ``signoff run signoff/rata_bp_read_skip.toml``
-     - SIGNOFF PASS at both levels
+     - ``signoff run signoff/bp_partition_wide_grid.toml``,
+       ``signoff run signoff/rata_bp_wide_grid.toml``
+     - SIGNOFF PASS at both levels, each fed as its parent feeds it
    * - Sign-off, whole runs at both levels, 133 MHz
-     - ``signoff run signoff/bp_partition_read_skip_133.toml``,
-       ``signoff run signoff/rata_bp_read_skip_133.toml``
+     - ``signoff run signoff/bp_partition_wide_grid_133.toml``,
+       ``signoff run signoff/rata_bp_wide_grid_133.toml``
      - SIGNOFF OPEN at both levels, with every timing, power, drop, layout,
        frozen and design rule check passing
    * - Hand-off package
      - ``make check-handoff``
-     - every file present and none unlisted, each SDC of both grades read
-       alone without error or unresolved object, worst slacks within 10 ps
-       of the working constraints, and every clock-to-output, setup and hold
-       arc of each view within 30 ps of the routed layout
+     - every file present and none unlisted, the three documents equal to
+       their sources, each SDC of both grades read alone without error or
+       unresolved object, worst slacks within 10 ps of the working
+       constraints, and every clock-to-output, setup and hold arc of each
+       view within 30 ps of the routed layout
    * - Approved cells
      - ``make check-cells``
      - no instance outside the approved list in the synthesized and final
-       netlists of both levels in releases 1.1, 1.2 and 1.4
+       netlists of both levels
    * - Equivalence
      - ``make equiv-bp_partition_read_skip equiv-rata_bp_read_skip``
-     - the partition's 1.2 netlist first found NOT-EQUIVALENT to the RTL of
-       release 1.4, then the partition's final netlist and r32's top netlist
-       proved EQUIVALENT to it
+     - the partition's final netlist and the top's netlist proved EQUIVALENT
+       to the RTL of release 1.4, after the partition's 1.2 netlist was
+       first found NOT-EQUIVALENT to it. The grid ECO leaves the top's
+       netlist byte for byte as it was.
    * - SRAM retention
      - ``make check-retention``
      - every word of the 21 SRAMs kept through a scan test

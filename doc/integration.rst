@@ -7,13 +7,14 @@ of its own in a strip along its north edge. You place it as one block and see
 only its own pins. Ports, registers and stream formats are given in the
 interface document.
 
-Layout figures on this page come from release 1.2, whose routed layouts run
-r31 signs off for ``bp_partition`` and run r32 for ``rata_bp``, and each table
-names its run. Release 1.2 is a functional ECO on the 1.1 layouts (runs r29
-and r30) that adds nine gates and keeps every pin, placed cell and clock tree
-of 1.1. Release 1.3 offers the same layouts in two speed grades, 125 MHz and
-133 MHz, and figures of the faster grade come from the sign-off runs
-``bp_partition_133`` and ``rata_bp_133`` on r31 and r32.
+The figures on this page are those of release 1.5 (commit e48c57c), and each
+table names its run. The partition is release 1.2's run r31 with the
+functional ECO of release 1.4, and the top is release 1.2's run r32 with the
+metal-only grid ECO of release 1.5. Neither ECO moves a signal pin, a placed
+cell or a clock tree, so the outline, signal pins and insertion delays are
+given from r31 and r32. Timing, drop, power and current come from the sign-off runs
+``bp_partition_wide_grid`` and ``rata_bp_wide_grid``, and from their ``_133``
+runs for the 133 MHz grade, in the clean run at e48c57c.
 
 Outline and pins
 ----------------
@@ -208,8 +209,7 @@ largest end current is 7.25 mA at 125 MHz and 7.66 mA at 133 MHz (``VSS``,
 y 622.18 um), 0.12 of the TopMetal2 limit of 16 mA per um of width, and the
 ends of each net carry 154.40 mA at 125 MHz and 163.42 mA at 133 MHz in all.
 The table gives each end. It is written by ``scripts/strap_end_table.py``
-from the current density check's figures of the clean run that the status in
-``README.rst`` names.
+from the current density check's figures of the clean run at e48c57c.
 
 .. csv-table:: Current at each strap end, mA
    :header: "Strap centre y (um)", "Net", "West, 125 MHz", "East, 125 MHz", "West, 133 MHz", "East, 133 MHz"
@@ -330,7 +330,8 @@ The figures assume that your grid holds both ends of every strap at the
 supply. Fed from its west ends alone, the block of release 1.4 dropped 2.88%
 on ``VDD`` in the top's grid at 125 MHz (3.05% at 133 MHz), far over the top's
 share; no limit applies to that case, and it is given only so that you can
-judge a one-sided feed (``runs/grid_feed.rst``). Any drop in your own grid up
+judge a one-sided feed (run record "Supply feed of release 1.5", section
+"Before the ECO"). Any drop in your own grid up
 to the block's edge adds to these figures.
 
 Power on the workload
@@ -350,13 +351,13 @@ Power on the workload
      - 10.02
      - 4.46
      - 0.005
-     - ``bp_partition_read_skip``
+     - ``bp_partition_wide_grid``
    * - ``rata_bp``, own cells and SRAMs
      - 62.00
      - 18.24
      - 8.78
      - 0.009
-     - ``rata_bp_read_skip`` on r32
+     - ``rata_bp_wide_grid``
    * - ``rata_bp``, whole block
      - 185.28
      - 58.32
@@ -368,13 +369,13 @@ Power on the workload
      - 10.56
      - 4.73
      - 0.005
-     - ``bp_partition_read_skip_133``
+     - ``bp_partition_wide_grid_133``
    * - ``rata_bp``, own cells and SRAMs, 133 MHz
      - 65.78
      - 19.25
      - 9.36
      - 0.009
-     - ``rata_bp_read_skip_133`` on r32
+     - ``rata_bp_wide_grid_133``
    * - ``rata_bp``, whole block, 133 MHz
      - 196.10
      - 61.47
@@ -382,8 +383,9 @@ Power on the workload
      - 0.03
      - both of the above
 
-The figures are those of release 1.4 (commit a0db9a1). From release 1.4 on each view SRAM holds back a
-read whose word its macro already holds, and 70.4% of the view reads are
+Release 1.5 draws exactly the power of release 1.4 (commit a0db9a1). From
+release 1.4 on each view SRAM holds back a read whose word its macro already
+holds, and 70.4% of the view reads are
 skipped on the workload (specification, section "Held view reads"). Release
 1.3 drew 49.78 mW a partition and 261.12 mW in all at 125 MHz, and 52.60 and
 276.19 mW at 133 MHz, with 29.04 and 30.64 mW in a partition's view SRAMs.
@@ -401,8 +403,8 @@ Supply currents and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from sign-off's solve of each level fed as its parent
-feeds it, in the clean run that the status in ``README.rst`` names
-(``runs/grid_feed.rst``). ``VDD`` and ``VSS`` carry the same current.
+feeds it (run record "Supply feed of release 1.5", section "Current
+density"). ``VDD`` and ``VSS`` carry the same current.
 
 .. list-table:: Average current on the workload, each supply net
    :header-rows: 1
@@ -456,11 +458,22 @@ about in proportion, the block draws about 170 mA (180 mA at 133 MHz).
      - 0.006
      - ``VSS``
 
-Fed at the strap ends, the top's Metal1 rails and cell fingers in the north
-strip carry part of the current along x between its TopMetal1 straps, which
-raises the worst Metal1 ratio from 0.234 (straps held at the supply) to
-0.639. These figures do not include your grid's own drop or current, nor
-dynamic drop.
+The worst ratio comes from the feed at the strap ends. The voltage then
+differs along each strap, so the top's Metal1 rails and cell fingers in the
+north strip carry part of the current along x between its TopMetal1 straps.
+With every strap held at the supply, as releases up to 1.4 were judged, the
+worst Metal1 ratio of the top was 0.234.
+
+The limits are the kit's average current densities of each layer and via,
+which its process specification rates for 11 years at 105 C (section "Maximum
+Current Densities"). The worst ratio, 0.746, leaves 1.34 times the current
+before the rating is used up. Under the usual current exponent of 2 that is a
+factor of 1.8 in life. The kit gives no activation energy, and for 0.6 to
+0.9 eV, which is an assumption, that factor lets the block run about 8 to
+12 C above 105 C for the same 11 years. The block's slow timing corner is
+125 C. If your product keeps the block near 125 C for much of its life, the
+limits must be derated for that profile and the grid judged again. These
+figures include neither your grid's own current nor dynamic drop.
 
 Clocks
 ------
@@ -561,7 +574,7 @@ clock-to-output, setup and hold arc of each view within 0.03 ns of the routed
 layout extracted as sign-off does (13 ps at most on runs r31 and r32).
 Release 1.0's views put the core tree about 0.17 ns early, and its top views
 at the typical and fast corners carried the partition's slow timing on
-``scan_out``. Take the views of release 1.2.
+``scan_out``. Take the views of release 1.5.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -638,12 +651,12 @@ Margin of each grade
      - +0.612 ns, band bank read
      - +0.655 ns, lane-0 adder behind the chain budget
      - +0.095 ns partition, +0.126 ns top
-     - r31, r32
+     - ``bp_partition_wide_grid``, ``rata_bp_wide_grid``
    * - 133 MHz
      - +0.112 ns, band bank read
-     - +0.173 ns, view store read
+     - +0.172 ns, view store read
      - +0.095 ns partition, +0.126 ns top
-     - ``bp_partition_133``, ``rata_bp_133``
+     - ``bp_partition_wide_grid_133``, ``rata_bp_wide_grid_133``
 
 The band bank read limits the 133 MHz grade. It spends 6.77 ns in the macro,
 and the macro is clocked 0.24 ns after the registers at its pins, so this

@@ -124,13 +124,16 @@ def check_references(package):
         if literal not in held and ("/" in literal or literal not in names):
             problems.append(f"README.rst names {literal}, which the package does not hold")
 
-    # Sections, each after its document's title
-    for title, section in re.findall(r'"([^"]+)", section "([^"]+)"', text):
-        checked += 1
+    # Sections, each list after its document's title
+    text = re.sub(r"\s+", " ", text)
+    cited = re.findall(r'"([^"]+)", sections? ((?:"[^"]+"(?:, | and )?)+)', text)
+    for title, sections in cited:
         files = titles.get(title, [])
-        if not any(section in rst_headings(os.path.join(package, name)) for name in files):
-            problems.append(f'README.rst cites "{title}", section "{section}", which no document of the package holds')
-    bare = len(re.findall(r'section "[^"]+"', text)) - len(re.findall(r'"[^"]+", section "[^"]+"', text))
+        for section in re.findall(r'"([^"]+)"', sections):
+            checked += 1
+            if not any(section in rst_headings(os.path.join(package, name)) for name in files):
+                problems.append(f'README.rst cites "{title}", section "{section}", which no document of the package holds')
+    bare = len(re.findall(r'sections? "', text)) - len(cited)
     if bare:
         problems.append(f"README.rst cites {bare} sections without the title of their document")
     print(f"check_handoff: {checked} references in README.rst, {len(problems)} not found in the package")
