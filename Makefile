@@ -340,7 +340,8 @@ expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; els
     check-retention check-grade check-bench-grade check-read-count
 
 checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
-    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(PART_CHECKED)),check-read-count)
+    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(PART_CHECKED)),check-read-count) \
+    $(if $(filter _$(GRID),$(CHECKED)),check-package-digest)
 
 # SRAM retention through scan test
 # Release 1.1 lets scan shift and capture write every SRAM, so its netlists
@@ -725,7 +726,7 @@ $(BUILD)/%/reports/worst_paths_slow.txt $(BUILD)/%/reports/worst_paths_fast.txt 
 # session for each corner.
 HANDOFF_DIR = $(BUILD)/handoff
 
-.PHONY: views-top handoff check-handoff
+.PHONY: views-top handoff check-handoff check-package-digest
 
 views-top: $(call view_files,rata_bp$(CHECKED))
 
@@ -833,3 +834,15 @@ check-handoff: handoff
 	cd $(HANDOFF_DIR) && python3 scripts/check_cells.py bp_partition/bp_partition.v --top bp_partition \
 	    --lib $(HANDOFF_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix --macro ,$(MACROS_bp_partition))
 	@echo "check-handoff: PASS"
+
+# Package files against release 1.5
+# The GDS writer stamps the clock's time, so each GDS is compared with its
+# dates blanked. The 1.4 top's GDS in place of the package's must fail.
+PACKAGE_DIGEST = runs/handoff_1_5.digest
+PACKAGE_BAD = $(CHECKS_DIR)/package_digest_bad
+
+check-package-digest: handoff $(BUILD)/rata_bp$(PART_CHECKED)/final.gds
+	rm -rf $(PACKAGE_BAD) && mkdir -p $(PACKAGE_BAD) && cp -al $(HANDOFF_DIR) $(PACKAGE_BAD)/package
+	rm $(PACKAGE_BAD)/package/rata_bp/rata_bp.gds && cp $(BUILD)/rata_bp$(PART_CHECKED)/final.gds $(PACKAGE_BAD)/package/rata_bp/rata_bp.gds
+	@$(call expect_fail,python3 scripts/package_digest.py $(PACKAGE_BAD)/package --against $(PACKAGE_DIGEST),check-package-digest)
+	python3 scripts/package_digest.py $(HANDOFF_DIR) --against $(PACKAGE_DIGEST)
