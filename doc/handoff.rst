@@ -239,8 +239,11 @@ Checks
 The layouts and views of this package passed these checks in the clean
 sign-off run of release 1.5 at commit e48c57c. As in releases 1.3 and 1.4,
 the 133 MHz grade's sign-off runs are open on testbench items alone. The
-checks of the package's documents were added afterwards and passed on a build
-whose layouts equal those of e48c57c file for file.
+checks of the package's documents were added afterwards and passed on a
+build whose layout, netlist, view and constraint files equal those of
+e48c57c, each GDS apart from the dates that its writer stamps
+(``make check-package-digest``). The commands run in the
+project's repository, and the files that they name are not in this package.
 
 .. list-table::
    :header-rows: 1
