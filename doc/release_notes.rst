@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Version 1.5.1
+-------------
+
+Version 1.5.1 changes documents and the hand-off package's file list alone,
+at commit e5731d1. The package's README describes release 1.5, with its
+supply pins and their feed, and the package now carries the integration
+notes and the interface document. ``make check-handoff`` holds each document
+to its source and rejects a package without its integration notes, and
+``make check-package-digest`` holds its other files to those of version 1.5. The
+integration notes give the rating and headroom of the current density
+figures, the specification derives the power grid, and script openings are
+cut to their titles. The layouts, netlists, views and constraints equal those
+of version 1.5 file for file (``runs/handoff_package.rst``), so every figure
+of version 1.5 stands. ``.ci/run`` passed at e5731d1 in 1,523 s.
+
 Version 1.5
 -----------
 

@@ -504,3 +504,9 @@ ir alone. Both grades are signed off in ``bp_partition_wide_grid``,
 ``rata_bp_wide_grid`` and their ``_133`` configurations, each level fed as its
 parent feeds it (`supply feed of release 1.5 <grid_feed.rst>`_).
 
+Release 1.5.1 made no layout run. A clean ``make signoff`` at c30664c
+rebuilt every layout of release 1.5 with the same final DEF files, and the
+hand-off package that it writes holds the same layout, netlist, view and
+constraint files, each GDS apart from its dates (`hand-off package of release
+1.5.1 <handoff_package.rst>`_). ``.ci/run`` at e5731d1 passed in 1,523 s
+with no other run on the machine.
