@@ -121,17 +121,17 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.md5
 	touch $@
 
 # Release under check
-# make signoff and the checks judge release 1.5 by default: configurations and
-# the top's folder _wide_grid, the partition's folder, design descriptions and
-# synthesis netlists of release 1.4 (_read_skip), whose partition and RTL it
-# keeps. Releases 1.3 and 1.4 name their own (signoff-1.3, signoff-1.4).
-CHECKED ?= _wide_grid
-PART_CHECKED ?= $(patsubst _$(GRID),_$(SKIP),$(CHECKED))
-DESIGN_CHECKED ?= $(PART_CHECKED)
+# make signoff and the checks judge release 1.6 by default: configurations,
+# design descriptions and the top's folder _reset_window, and the partition's
+# folder of release 1.4 (_read_skip), whose partition it keeps. Releases 1.3,
+# 1.4 and 1.5 name their own (signoff-1.3, signoff-1.4, signoff-1.5).
+CHECKED ?= _reset_window
+PART_CHECKED ?= $(patsubst _$(RWIN),_$(SKIP),$(patsubst _$(GRID),_$(SKIP),$(CHECKED)))
+DESIGN_CHECKED ?= $(if $(filter _$(GRID),$(CHECKED)),$(PART_CHECKED),$(CHECKED))
 DESIGN_GRADE ?= $(DESIGN_CHECKED)_133
-CHECKED_SRC ?= $(BUILD)/read_skip
+CHECKED_SRC ?= $(BUILD)/reset_window
 GRADE_CONFIG ?= $(CHECKED)_133
-BENCH_FAULTS ?= tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch
+BENCH_FAULTS ?= tests/faults/reset_window_cos_gate.patch tests/faults/reset_window_no_half.patch
 PORT_BUDGETS ?= runs/port_budgets_133$(PART_CHECKED).txt
 checked_folder = $(if $(filter bp_partition,$(1)),bp_partition$(PART_CHECKED),$(1)$(CHECKED))
 
@@ -231,6 +231,43 @@ $(GRID_SOURCES) &: $(GRID_SOURCES_DIR)/sources.md5
 	    --outline --source $(BUILD)/rata_bp_$(GRID)/8_final.odb --top-out $(GRID_SOURCES_DIR)/rata_bp_$(GRID).toml \
 	    --part-out $(GRID_SOURCES_DIR)/bp_partition_$(GRID).toml
 
+# Release 1.6: no register takes a signal that a reset it does not share
+# changes between clock edges
+# The third patch applies to the copy after the first two. Only the top's
+# logic changes: a functional ECO on the routed top of release 1.5 before fill
+# (flow/finish.mk). The partition of release 1.4 is judged again inside the
+# patched RTL's testbench.
+RWIN = reset_window
+RWIN_SRC = $(BUILD)/$(RWIN)
+RWIN_PATCH = eco/$(RWIN).patch
+RWIN_LEVELS = $(addsuffix _$(RWIN),$(LEVELS))
+RWIN_GRADE_LEVELS = $(addsuffix _133,$(RWIN_LEVELS))
+.PHONY: rwin rwin-rtl
+rwin-rtl: $(RWIN_SRC)/patched
+
+$(RWIN_SRC)/source.md5: $(ECO_PATCH) $(SKIP_PATCH) $(RWIN_PATCH) $(ECO_COPIED) FORCE
+	$(call stamp,$(ECO_PATCH) $(SKIP_PATCH) $(RWIN_PATCH) $(ECO_COPIED))
+
+$(RWIN_SRC)/patched: $(RWIN_SRC)/source.md5
+	rm -rf $(RWIN_SRC)/rtl $(RWIN_SRC)/tb
+	mkdir -p $(RWIN_SRC)/rtl $(RWIN_SRC)/tb
+	cp $(sort $(wildcard rtl/*.sv)) $(RWIN_SRC)/rtl/
+	cp tb/rata_bp_tb.sv $(RWIN_SRC)/tb/
+	$(foreach patch,$(ECO_PATCH) $(SKIP_PATCH) $(RWIN_PATCH),patch -p1 -d $(RWIN_SRC) --no-backup-if-mismatch --forward < $(patch);)
+	rm -rf $(RWIN_SRC)/released
+	mkdir -p $(RWIN_SRC)/released
+	cp -r $(RWIN_SRC)/rtl $(RWIN_SRC)/released/
+	patch -R -p1 -d $(RWIN_SRC)/released --no-backup-if-mismatch < $(RWIN_PATCH)
+	touch $@
+
+$(addprefix $(RWIN_SRC)/,$(ECO_COPIED)): $(RWIN_SRC)/patched ;
+RTL_rata_bp_$(RWIN) = $(addprefix $(RWIN_SRC)/,$(RTL_rata_bp))
+$(foreach name,DEFINES RESETS BLACKBOXES MACROS SDC SYNTH_LEFS,$(eval $(name)_rata_bp_$(RWIN) = $($(name)_rata_bp)))
+SYNTH_LIBS_rata_bp_$(RWIN) = $(SLOW_LIB) $(SRAM_LIBS_slow) $(BUILD)/bp_partition_$(SKIP)/views/bp_partition_slow.lib
+
+# Everything that the configurations of release 1.6 read
+rwin: grid rwin-rtl rwin-top $(BUILD)/rata_bp_$(RWIN)/synth.v
+
 # The 133 MHz grade
 # Release 1.3 judges the layouts of release 1.2 at 7.5 ns, on the same build
 # files as the 125 MHz ones, and release 1.4 judges its own the same way.
@@ -267,7 +304,8 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 CHECK_STAGES ?= synth 4_place
 ECO_CHECK_STAGES ?= synth final
 CHECK_NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$(CHECK_STAGES),$(BUILD)/$(level)/$(stage).v) \
-    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/$(level)_$(ECO)/$(stage).v $(BUILD)/$(level)_$(SKIP)/$(stage).v))
+    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/$(level)_$(ECO)/$(stage).v $(BUILD)/$(level)_$(SKIP)/$(stage).v)) \
+    $(foreach stage,$(ECO_CHECK_STAGES),$(BUILD)/rata_bp_$(RWIN)/$(stage).v)
 check-cells: $(KIT_VIEWS) $(CHECK_NETLISTS)
 	@echo "check-cells: tests/cases/cells_bad.v must fail"
 	@if python3 scripts/check_cells.py tests/cases/cells_bad.v --lib $(SLOW_LIB) $(addprefix --macro ,$(SRAMS)); then \
@@ -313,6 +351,13 @@ equiv-bp_partition_$(SKIP): $(BUILD)/bp_partition_$(SKIP)/final.v $(BUILD)/bp_pa
 equiv-rata_bp_$(SKIP): $(BUILD)/rata_bp_$(SKIP)/final.v $(BUILD)/rata_bp_$(SKIP)/synth.v
 	$(call check-equivalence,rata_bp_$(SKIP),$(BUILD)/rata_bp_$(SKIP)/final.v)
 
+# Release 1.6 changes the top alone. The routed top of release 1.5 must differ
+# from the patched RTL first.
+.PHONY: equiv-rata_bp_$(RWIN)
+equiv-rata_bp_$(RWIN): $(BUILD)/rata_bp_$(RWIN)/final.v $(BUILD)/rata_bp_$(RWIN)/synth.v $(BUILD)/rata_bp_$(GRID)/final.v
+	$(call check-equivalence-differs,rata_bp_$(RWIN),$(BUILD)/rata_bp_$(GRID)/final.v)
+	$(call check-equivalence,rata_bp_$(RWIN),$(BUILD)/rata_bp_$(RWIN)/final.v)
+
 # Testbench on the RTL
 bench:
 	signoff run signoff/rata_bp.toml --only lock,design,bench --out $(BUILD)/signoff_bench
@@ -321,7 +366,8 @@ bench:
 validate:
 	$(foreach config,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS) $(SKIP_LEVELS) $(SKIP_GRADE_LEVELS),signoff validate signoff/$(config).toml &&) true
 	$(MAKE) grid-sources
-	$(foreach config,$(GRID_LEVELS) $(GRID_GRADE_LEVELS) $(GRID_BEFORE_CONFIGS),signoff validate signoff/$(config).toml &&) true
+	$(foreach config,$(GRID_LEVELS) $(GRID_GRADE_LEVELS) $(GRID_BEFORE_CONFIGS) $(RWIN_LEVELS) $(RWIN_GRADE_LEVELS),\
+	    signoff validate signoff/$(config).toml &&) true
 
 
 # Project checks beside sign-off
@@ -337,10 +383,10 @@ FOUR_STATE_RUN = python3 scripts/four_state_check.py --simulator '$(SIM_BENCH)'
 expect_fail = if $(1); then echo "$(2): FAIL, the bad input passed"; exit 1; else echo "$(2): the bad input was rejected"; fi
 
 .PHONY: ci checks check-scan check-four-state check-flat-timing check-hold check-targets check-model check-start \
-    check-retention check-grade check-bench-grade check-read-count
+    check-retention check-grade check-bench-grade check-read-count check-reset-window
 
 checks: check-model check-cells check-start check-scan check-four-state check-flat-timing check-hold check-targets \
-    check-handoff check-retention $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(PART_CHECKED)),check-read-count) \
+    check-handoff check-retention check-reset-window $(if $(CHECKED),check-grade) $(if $(filter _$(SKIP),$(PART_CHECKED)),check-read-count) \
     $(if $(filter _$(GRID),$(CHECKED)),check-package-digest)
 
 # SRAM retention through scan test
@@ -450,6 +496,26 @@ check-bench-grade: $(CHECKED_SRC)/patched $(PART_DIR)/synth.v $(TOP_SYNTH) $(PAR
 	$(BENCH_RUN) --run test=core_reset --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
 	    --work $(CHECKS_DIR)/bench_$(GRADE)_final
 
+# Reset window
+# tb/reset_window_tb.sv asserts each reset 5 ps before and after the clock
+# edge that takes an access, and fails where a register that the reset does
+# not clear sees its input change in between. The top's RTL of release 1.5
+# (the patched copy with eco/reset_window.patch taken out again) must fail
+# first, and the RTL of release 1.6 must pass.
+RESET_WINDOW_DIR = $(CHECKS_DIR)/reset_window
+reset_window_files = $(addprefix $(SRAM_REF)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addsuffix .v,$(SRAMS))) \
+    -v $(CELLS_REF)/verilog/sg13g2_udp.v -v $(CELLS_REF)/verilog/sg13g2_stdcell.v -y $(1) +libext+.sv $(1)/rata_bp.sv \
+    tb/reset_window_tb.sv
+reset_window_run = printf '%s\n' $(call reset_window_files,$(1)) > $(RESET_WINDOW_DIR)/$(2).f && \
+    $(subst {top},reset_window_tb,$(subst {files},$(RESET_WINDOW_DIR)/$(2).f,$(SIM_BENCH))) > $(RESET_WINDOW_DIR)/$(2).log 2>&1; \
+    tail -n 1 $(RESET_WINDOW_DIR)/$(2).log; tail -n 1 $(RESET_WINDOW_DIR)/$(2).log | grep -qx 'BENCH PASS'
+.PHONY: check-reset-window
+check-reset-window: $(RWIN_SRC)/patched tb/reset_window_tb.sv
+	@mkdir -p $(RESET_WINDOW_DIR)
+	@$(call expect_fail,$(call reset_window_run,$(RWIN_SRC)/released/rtl,released),check-reset-window (RTL of release 1.5))
+	grep -c 'ERROR' $(RESET_WINDOW_DIR)/released.log
+	$(call reset_window_run,$(RWIN_SRC)/rtl,patched)
+
 # Share of view reads skipped on the workload
 # The routed netlists of release 1.2 issue every read they are asked for, so
 # they are the bad input. Release 1.4 must skip at least 65% at both grades.
@@ -474,13 +540,13 @@ check-read-count: $(SKIP_SRC)/patched $(BUILD)/rata_bp_$(ECO)/final.v $(BUILD)/b
 # its bad inputs: a segment raised above its limit and a broken line.
 LAYOUT_QUERY_RUN ?= openroad -no_init -no_splash -exit
 FAST_SUPPLY = $(subst p,.,$(patsubst fast_%V_m40C,%,$(filter fast_%,$(CORNERS))))
-# Release 1.5 feeds each level as its parent does: the top at its strap ends,
+# Releases 1.5 and 1.6 feed each level as its parent does: the top at its strap ends,
 # the partition at the top's crossings, so that the partition's own solve
 # carries its straps' current between crossings, and the seam needs no bound.
 # Release 1.4's configurations (signoff-1.4) keep the bound.
-GRID_CONFIGS ?= $(GRID_LEVELS) $(GRID_GRADE_LEVELS)
+GRID_CONFIGS ?= $(RWIN_LEVELS) $(RWIN_GRADE_LEVELS)
 GRID_SEAMS ?=
-GRID_ENDS ?= rata_bp_$(GRID) rata_bp_$(GRID)_$(GRADE)
+GRID_ENDS ?= rata_bp_$(RWIN) rata_bp_$(RWIN)_$(GRADE)
 GRID_DIR = $(CHECKS_DIR)/grid_current
 GRID_RUN = python3 scripts/grid_current.py --lef $(TECH_LEF) --fast-supply $(FAST_SUPPLY)
 RUN_NAME ?= at commit $(shell git describe --always --dirty 2>/dev/null)
@@ -534,52 +600,62 @@ ci:
 	@echo "ci: testbench, coverage and mutants on the RTL"
 	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bp_partition_function
 	signoff run signoff/rata_bp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rata_bp_function
-	@echo "ci: testbench of release 1.4 at both grades"
+	@echo "ci: testbench of release 1.6 at both grades"
+	$(MAKE) rwin-rtl
+	signoff run signoff/rata_bp_$(RWIN).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_function
+	signoff run signoff/rata_bp_$(RWIN)_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_$(GRADE)_function
+	@echo "ci: lock and design of the partition's configurations of releases 1.4 and 1.6"
 	$(MAKE) skip-rtl
-	signoff run signoff/rata_bp_$(SKIP).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(SKIP)_function
-	signoff run signoff/rata_bp_$(SKIP)_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(SKIP)_$(GRADE)_function
-	@echo "ci: lock and design of the partition's configurations of release 1.4"
 	signoff run signoff/bp_partition_$(SKIP).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_function
 	signoff run signoff/bp_partition_$(SKIP)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_$(GRADE)_function
+	signoff run signoff/bp_partition_$(RWIN).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_function
+	signoff run signoff/bp_partition_$(RWIN)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_$(GRADE)_function
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
 	python3 scripts/flow_gate.py --build $(BUILD) bp_partition rata_bp
-	@echo "ci: releases 1.2, 1.4 and 1.5 on the routed layouts"
+	@echo "ci: releases 1.2, 1.4, 1.5 and 1.6 on the routed layouts"
 	$(MAKE) eco-part eco-top
 	$(MAKE) skip-part skip-top
 	$(MAKE) grid-top grid-sources
+	$(MAKE) rwin-top
 	@echo "ci: constraints and layout checks"
 	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
 	signoff run signoff/bp_partition_$(SKIP).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/bp_partition_layout
 	signoff run signoff/bp_partition_$(GRID).toml --only lock,design --out $(CI_DIR)/bp_partition_$(GRID)_function
-	signoff run signoff/rata_bp_$(GRID).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
+	signoff run signoff/rata_bp_$(GRID).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_$(GRID)_layout
+	signoff run signoff/rata_bp_$(RWIN).toml --only placement,macros,grid,routing,frozen --out $(CI_DIR)/rata_bp_layout
 	@echo "ci: bad inputs of the power-grid current density check"
 	$(MAKE) check-grid-current-cases GRID_CASE_ODB=$(CI_DIR)/bp_partition_layout/layout/final.odb
 	@echo "ci: approved cells and equivalence of the final netlists"
 	$(MAKE) check-cells CHECK_STAGES="synth final"
 	$(MAKE) equiv-bp_partition equiv-rata_bp EQUIV_STAGE=final
-	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS) $(SKIP_LEVELS))
+	$(MAKE) $(addprefix equiv-,$(ECO_LEVELS) $(SKIP_LEVELS) rata_bp_$(RWIN))
 	@echo "ci: the project's own checks"
-	$(MAKE) check-start check-scan check-four-state check-flat-timing check-handoff check-retention check-bench-grade check-read-count
+	$(MAKE) check-start check-scan check-four-state check-flat-timing check-handoff check-retention check-bench-grade check-read-count \
+	    check-reset-window
 	@$(call own_check,check-hold,$(MAKE) check-hold)
 	@echo "ci: PASS"
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the run. The top
 # reads the partition's report of its grade, so the partition always runs
-# first. Both grades of release 1.4 are judged by default. signoff-1.3 and
+# first. Both grades of release 1.6 are judged by default. signoff-1.3 and
 # release-1.3 judge the layouts of release 1.2 at both grades, as release 1.3
 # did; give SIGNED="bp_partition rata_bp" CHECKED= to judge the 1.1 layouts.
 SIGNOFF_FLAGS ?=
-SIGNED ?= $(GRID_LEVELS) $(GRID_GRADE_LEVELS)
+SIGNED ?= $(RWIN_LEVELS) $(RWIN_GRADE_LEVELS)
 RELEASE_1_3 = SIGNED="$(ECO_LEVELS) $(GRADE_LEVELS)" CHECKED=_$(ECO) CHECKED_SRC=$(ECO_SRC) GRADE_CONFIG=_$(GRADE) \
     DESIGN_GRADE=_$(GRADE) BENCH_FAULTS=tests/faults/sram_idle_cos_gate.patch PORT_BUDGETS=runs/port_budgets_133.txt \
     GRID_CONFIGS="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" GRID_BEFORE=
 RELEASE_1_4 = SIGNED="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" CHECKED=_$(SKIP) GRID_CONFIGS="$(SKIP_LEVELS) $(SKIP_GRADE_LEVELS)" \
-    GRID_SEAMS="bp_partition_$(SKIP):rata_bp_$(SKIP) bp_partition_$(SKIP)_$(GRADE):rata_bp_$(SKIP)_$(GRADE)" GRID_ENDS= GRID_BEFORE=
+    GRID_SEAMS="bp_partition_$(SKIP):rata_bp_$(SKIP) bp_partition_$(SKIP)_$(GRADE):rata_bp_$(SKIP)_$(GRADE)" GRID_ENDS= GRID_BEFORE= \
+    CHECKED_SRC=$(SKIP_SRC) BENCH_FAULTS="tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch"
+RELEASE_1_5 = SIGNED="$(GRID_LEVELS) $(GRID_GRADE_LEVELS)" CHECKED=_$(GRID) GRID_CONFIGS="$(GRID_LEVELS) $(GRID_GRADE_LEVELS)" \
+    GRID_ENDS="rata_bp_$(GRID) rata_bp_$(GRID)_$(GRADE)" GRID_BEFORE=grid-before \
+    CHECKED_SRC=$(SKIP_SRC) BENCH_FAULTS="tests/faults/read_skip_cos_gate.patch tests/faults/read_skip_no_half.patch"
 
-.PHONY: signoff-1.3 release-1.3 signoff-1.4 release-1.4
+.PHONY: signoff-1.3 release-1.3 signoff-1.4 release-1.4 signoff-1.5 release-1.5
 signoff-1.3:
 	$(MAKE) signoff $(RELEASE_1_3)
 
@@ -591,6 +667,12 @@ signoff-1.4:
 
 release-1.4:
 	$(MAKE) release $(RELEASE_1_4)
+
+signoff-1.5:
+	$(MAKE) signoff $(RELEASE_1_5)
+
+release-1.5:
+	$(MAKE) release $(RELEASE_1_5)
 
 # Drop before the grid ECO
 # Release 1.4's layouts, unchanged: as configured (every supply pin held at
@@ -606,7 +688,7 @@ release-1.4:
 # verdict is judged here: scripts/grid_feed.py reads every figure, fails on
 # one missing (its bad input leaves a run out), and applies the rule for
 # widening the straps to them.
-GRID_BEFORE ?= grid-before
+GRID_BEFORE ?=
 GRID_BEFORE_DIR = $(BUILD)/grid_before
 GRID_BEFORE_TOPS = rata_bp_$(SKIP) rata_bp_$(SKIP)_$(GRADE)
 GRID_BEFORE_CONFIGS = $(foreach grade,_ _$(GRADE)_,$(foreach level,$(LEVELS),$(level)_$(SKIP)$(grade)fed)) \
@@ -651,7 +733,7 @@ strap-coupling: grid-sources $(PART_DIR)/8_final.def $(PART_DIR)/reports/8_final
 	    $(PNR_RUN) scripts/partition_slack.tcl > $(COUPLING_DIR)/partition_slack_loaded.log 2>&1 || { tail -20 $(COUPLING_DIR)/partition_slack_loaded.log; exit 1; }
 	diff $(COUPLING_DIR)/partition_slack_$(GRADE).txt $(COUPLING_DIR)/partition_slack_$(GRADE)_loaded.txt || true
 
-signoff: finish-part finish-top eco skip grid
+signoff: finish-part finish-top eco skip grid rwin
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	$(MAKE) checks || status=1; \
@@ -679,8 +761,8 @@ clock-edge-probe: $(CHECKED_SRC)/patched
 .PHONY: flow-vs-signoff
 flow-vs-signoff: $(foreach level,$(LEVELS),$(CHECKS_DIR)/flow_vs_signoff_$(level)$(CHECKED).rst)
 
-# The partition's configurations of release 1.5 judge the layout in its 1.4 folder.
-config_folder = $(if $(filter bp_partition_$(GRID)%,$(1)),bp_partition_$(SKIP),$(1))
+# The partition's configurations of releases 1.5 and 1.6 judge the layout in its 1.4 folder.
+config_folder = $(if $(filter bp_partition_$(GRID)% bp_partition_$(RWIN)%,$(1)),bp_partition_$(SKIP),$(1))
 $(CHECKS_DIR)/flow_vs_signoff_%.rst: $$(BUILD)/$$(call config_folder,$$*)/reports/8_final_figures.txt \
         $(SIGNOFF_DIR)/%/report.json scripts/clock_report.tcl scripts/flow_vs_signoff.py
 	@mkdir -p $(CHECKS_DIR)
@@ -693,7 +775,7 @@ $(CHECKS_DIR)/flow_vs_signoff_%.rst: $$(BUILD)/$$(call config_folder,$$*)/report
 
 # Release bars at both levels, on the build that make signoff judged
 # Every configuration runs, and the target fails if any of them does.
-release: finish-part finish-top eco skip grid
+release: finish-part finish-top eco skip grid rwin
 	status=0; \
 	$(foreach config,$(SIGNED),signoff run signoff/$(config).toml --release --out $(SIGNOFF_DIR)/$(config) || status=1;) \
 	exit $$status

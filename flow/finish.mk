@@ -36,6 +36,10 @@ eco-top: $(addprefix $(BUILD)/rata_bp_$(ECO)/,$(ECO_TARGETS))
 skip-part: $(addprefix $(BUILD)/bp_partition_$(SKIP)/,$(ECO_TARGETS)) $(call view_files,bp_partition_$(SKIP))
 skip-top: $(addprefix $(BUILD)/rata_bp_$(SKIP)/,$(ECO_TARGETS))
 
+# Release 1.6 on the routed top of release 1.5
+.PHONY: rwin-top
+rwin-top: $(addprefix $(BUILD)/rata_bp_$(RWIN)/,$(ECO_TARGETS)) $(call view_files,rata_bp_$(RWIN))
+
 # Release 1.5 on the routed top of release 1.4
 .PHONY: grid-top
 grid-top: $(addprefix $(BUILD)/rata_bp_$(GRID)/,$(ECO_TARGETS)) $(call view_files,rata_bp_$(GRID))
@@ -139,6 +143,46 @@ $(BUILD)/rata_bp_$(GRID)/7_$(GRID).md5: $(GRID_INPUTS) FORCE
 $(BUILD)/rata_bp_$(GRID)/7_$(GRID).odb: $(BUILD)/rata_bp_$(GRID)/7_$(GRID).md5
 	$(call finish_stage,rata_bp_$(GRID),7_$(GRID),flow/wide_grid.tcl,START_DB=$(GRID_START) STRAP_WIDTH=$(GRID_STRAP_WIDTH))
 
+# No register takes a signal that a reset it does not share changes between
+# clock edges
+# Release 1.6 rebuilds the inputs of the registers that the patch changes, and
+# adds its new registers, on the routed top of release 1.5 before fill.
+# scripts/eco_plan.py takes each register's input cone from the synthesis of
+# the patched RTL, down to registers, ports and macro pins of the start, and
+# flow/reset_window.tcl builds it beside the register, removes the logic
+# that no longer drives anything and routes the touched nets again. Each new
+# register takes the clock, scan enable and chain position of its neighbour.
+# table_ready stays off the chains.
+RWIN_START = $(BUILD)/rata_bp_$(GRID)/7_$(GRID).odb
+RWIN_TARGETS = u_apb_regs.u_slave.request u_apb_regs.u_slave.request_* u_apb_regs.u_slave.state* \
+    u_apb_regs.u_slave.ready u_apb_regs.u_slave.apb_p* u_apb_regs.u_slave.apb_live u_apb_regs.u_slave.core_live \
+    u_apb_regs.u_slave.u_acknowledge_sync.* u_apb_regs.u_core.response_* u_index_gen.cos_pending \
+    u_index_gen.cos_armed u_index_gen.cos_delay* u_index_gen.cos_req_held u_index_gen.port_* \
+    u_index_gen.table_ready u_index_gen.u_table.request_*
+RWIN_NEIGHBOURS = 'u_apb_regs\.u_slave\.(apb_live|core_live|request_held)=u_apb_regs.u_slave.state[0]' \
+    'u_apb_regs\.u_core\.response_held=u_apb_regs.u_core.response_error' \
+    'u_index_gen\.cos_req_held=u_apb_regs.u_core.cos_req' \
+    'u_index_gen\.(port_cos|table_ready)=u_index_gen.u_table.request_men' \
+    'u_index_gen\.port_write=u_index_gen.u_table.request_wen' \
+    'u_index_gen\.port_addr(.*)=u_index_gen.u_table.request_addr\1' \
+    'u_index_gen\.port_data(.*)=u_index_gen.u_table.request_din\1'
+RWIN_PLAN_ARGS = $(foreach target,$(RWIN_TARGETS),--target '$(target)') --port apb_pready \
+    --alias u_apb_regs.u_slave.ready=u_apb_regs.u_slave.apb_pready $(addprefix --buddy ,$(RWIN_NEIGHBOURS)) \
+    --unscanned u_index_gen.table_ready --prefix eco_rw_
+RWIN_INPUTS = flow/reset_window.tcl scripts/eco_plan.py $(call FINISH_COMMON,rata_bp_$(RWIN)) $(RWIN_START) \
+    $(BUILD)/rata_bp_$(RWIN)/synth.v
+
+$(BUILD)/rata_bp_$(RWIN)/7_$(RWIN).md5: $(RWIN_INPUTS) FORCE
+	$(call stamp,$(RWIN_INPUTS),"plan $(RWIN_PLAN_ARGS)")
+
+$(BUILD)/rata_bp_$(RWIN)/7_$(RWIN).odb $(BUILD)/rata_bp_$(RWIN)/start.def &: $(BUILD)/rata_bp_$(RWIN)/7_$(RWIN).md5
+	@mkdir -p $(BUILD)/rata_bp_$(RWIN)/reports
+	printf '%s\n' "read_db $(RWIN_START)" "write_verilog $(BUILD)/rata_bp_$(RWIN)/start.v" > $(BUILD)/rata_bp_$(RWIN)/write_start_netlist.tcl
+	$(PNR_RUN) $(BUILD)/rata_bp_$(RWIN)/write_start_netlist.tcl > $(BUILD)/rata_bp_$(RWIN)/reports/start_netlist.log 2>&1
+	python3 scripts/eco_plan.py --new $(BUILD)/rata_bp_$(RWIN)/synth.v --start $(BUILD)/rata_bp_$(RWIN)/start.v \
+	    $(RWIN_PLAN_ARGS) --out $(BUILD)/rata_bp_$(RWIN)/plan.tcl | tee $(BUILD)/rata_bp_$(RWIN)/reports/plan.log
+	$(call finish_stage,rata_bp_$(RWIN),7_$(RWIN),flow/reset_window.tcl,START_DB=$(RWIN_START) PLAN=$(BUILD)/rata_bp_$(RWIN)/plan.tcl)
+
 # Fill and final views
 routed_stage = $(if $(call change_of,$(1)),7$(call change_of,$(1)),7_eco)
 FINAL_INPUTS = flow/finish.tcl $(call FINISH_COMMON,$(1)) $(BUILD)/$(1)/$(call routed_stage,$(1)).odb
@@ -179,7 +223,7 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views/views.md5
 	$$(call finish_stage,$(1),views_typ,flow/abstract.tcl,CORNER=typ)
 	$$(call finish_stage,$(1),views_fast,flow/abstract.tcl,CORNER=fast)
 endef
-$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)) $(addsuffix _$(SKIP),$(LEVELS)) rata_bp_$(GRID),\
+$(foreach folder,$(LEVELS) $(addsuffix _$(ECO),$(LEVELS)) $(addsuffix _$(SKIP),$(LEVELS)) rata_bp_$(GRID) rata_bp_$(RWIN),\
     $(eval $(call views_rules,$(folder))))
 
 # Figures and clock arrivals of every stage

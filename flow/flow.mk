@@ -10,9 +10,9 @@ PART_LIB ?= $(BUILD)/bp_partition/views/bp_partition_slow.lib
 # views of the partition of its own change.
 # Release 1.5 changes the top alone, whose folder (rata_bp_wide_grid) reads the
 # partition of release 1.4.
-level_of = $(patsubst %_$(GRID),%,$(patsubst %_$(SKIP),%,$(patsubst %_$(ECO),%,$(1))))
+level_of = $(patsubst %_$(RWIN),%,$(patsubst %_$(GRID),%,$(patsubst %_$(SKIP),%,$(patsubst %_$(ECO),%,$(1)))))
 change_of = $(patsubst $(call level_of,$(1))%,%,$(1))
-part_change = $(patsubst _$(GRID),_$(SKIP),$(call change_of,$(1)))
+part_change = $(patsubst _$(RWIN),_$(SKIP),$(patsubst _$(GRID),_$(SKIP),$(call change_of,$(1))))
 part_lef = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call part_change,$(1))/views/bp_partition.lef,$(PART_LEF))
 part_lib = $(if $(call change_of,$(1)),$(BUILD)/bp_partition$(call part_change,$(1))/views/bp_partition_slow.lib,$(PART_LIB))
 part_views = $(if $(filter rata_bp,$(call level_of,$(1))),$(call part_lef,$(1)) $(call part_lib,$(1)))

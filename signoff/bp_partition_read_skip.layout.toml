@@ -1,0 +1,110 @@
+# Rata-BP view-lane partition: the layout and checks of release 1.4
+# Included by each configuration that judges the partition of release 1.4, with its own design description.
+
+# View store macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bp_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bp_partition.shift.sdc"]
+
+# Port budgets
+# The chain hop is one cycle from the last lane's register in one partition to
+# lane 0's register in the next: about 2.3 ns inside the sender, 1.2 ns in the
+# channel, and 4.3 ns for the 32-bit add in the receiver. Index and load ports
+# come from top registers about 1.8 mm away and are registered at the pins.
+[[timing.port]]
+name = ["idx_*", "ld_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["psum_in_*", "tag_in_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["psum_out_*", "tag_out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Restricted views
+# The flow reads the approved-list cell LEF and the kit's technology LEF, whose
+# TopVia1 rule names differ from the sign-off command's default set.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
+# Scan
+# The RTL declares the scan ports and ties scan_out low; the flow swaps every
+# flip-flop for its scan twin and stitches the four chains after placement.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the layout flow, not by the RTL"
+
+# Build results
+[files]
+synth = "build/bp_partition_read_skip/synth.v"
+def = "build/bp_partition_read_skip/8_final.def"
+gds = "build/bp_partition_read_skip/final.gds"
+
+# Functional ECO on the routed partition of release 1.2
+# Each view SRAM gets a skip register, its address compare and one gate at its
+# memory enable, placed beside the request registers, and only the touched
+# nets are routed again. The start is the routed 1.2 database before fill,
+# which the ECO stage writes out as DEF. The four new registers are clock tree
+# sinks of their own.
+[frozen]
+start = "build/bp_partition_read_skip/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["*request_skip*"]
+reason = "release 1.4 adds only the held-read skip of the four view SRAMs to the signed-off 1.2 layout; each new skip register is a new clock sink beside its wrapper's request registers"
+
+# ECO size
+# The stage adds 18 cells for each of the four view SRAMs and reroutes
+# 184 nets, 172 touched and 12 moved by the router (reports/read_skip_cells.txt).
+# A few more cells and about a tenth more nets are allowed.
+[[goal]]
+figure = "cells_added"
+min = 72
+max = 76
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# Workload power
+# The skipped reads take the view SRAMs from 29.0 mW to about 10 mW, and the
+# partition from 49.8 mW to about 31 mW.
+[[goal]]
+figure = "power_mw"
+max = 34.0
