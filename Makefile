@@ -415,10 +415,14 @@ check-model:
 	python3 model/rata_model.py --self-test
 	python3 model/make_cases.py --check
 
+# From release 1.6 on the top keeps table_ready off the chains, so that it is
+# low in the first cycle after test mode (specification, section "Clocks,
+# resets and test"); any other plain flip-flop still fails.
 check-scan: $(PART_DIR)/final.v $(TOP_DIR)/final.v
 	@$(call expect_fail,$(SCAN_RUN) tests/checks/scan_bad.v --top scan_bad --chains 4 --tie rst_n=1 --work $(CHECKS_DIR)/scan_bad,check-scan)
 	$(SCAN_RUN) $(PART_DIR)/final.v --top bp_partition --chains 4 --design designs/bp_partition$(DESIGN_CHECKED).json --work $(CHECKS_DIR)/scan_part
-	$(SCAN_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --top rata_bp --chains 8 --design designs/rata_bp$(DESIGN_CHECKED).json --work $(CHECKS_DIR)/scan_top
+	$(SCAN_RUN) $(TOP_DIR)/final.v $(PART_DIR)/final.v --top rata_bp --chains 8 --design designs/rata_bp$(DESIGN_CHECKED).json \
+	    $(if $(filter _$(RWIN),$(CHECKED)),--unscanned 'u_index_gen.table_ready$$_DFF_P_') --work $(CHECKS_DIR)/scan_top
 
 TOP_SYNTH = $(BUILD)/rata_bp$(DESIGN_CHECKED)/synth.v
 check-four-state: $(PART_DIR)/synth.v $(TOP_SYNTH)

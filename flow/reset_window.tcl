@@ -71,6 +71,7 @@ misses start
 set start_cells [llength [$block getInsts]]
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    set status_before([$inst getName]) [$inst getPlacementStatus]
 }
 
 # Start the incremental route
@@ -420,9 +421,10 @@ set grade_margin 0.5
 if {[worst func_slow max] < $grade_margin} {
     foreach inst [$block getInsts] {
         set repaired_from([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[info exists before([$inst getName])]} {
-            $inst setDoNotTouch 1
+        if {[info exists before([$inst getName])]} { $inst setDoNotTouch 1 }
+        if {[$inst getPlacementStatus] eq "PLACED" && [info exists before([$inst getName])]} {
             $inst setPlacementStatus LOCKED
+            set relock([$inst getName]) 1
         }
     }
     global_route -start_incremental
@@ -431,8 +433,10 @@ if {[worst func_slow max] < $grade_margin} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[info exists before($name)]} { $inst setDoNotTouch 0 }
-        if {[info exists before($name)] || ([info exists repaired_from($name)] \
-                && [lindex $repaired_from($name) 0] eq [[$inst getMaster] getName])} {
+        if {[info exists relock($name)]} {
+            lappend kept $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED" && [info exists repaired_from($name)] \
+                && [lindex $repaired_from($name) 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
         }
@@ -461,6 +465,13 @@ foreach inst [$block getInsts] {
     if {[info exists before($name)] && $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
         incr moved
         puts "reset_window: $name changed from $before($name) to [[$inst getMaster] getName] [$inst getLocation]"
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists status_before($name)] && $status_before($name) ne [$inst getPlacementStatus]} {
+        incr moved
+        puts "reset_window: $name changed from $status_before($name) to [$inst getPlacementStatus]"
     }
 }
 if {$moved} { error "reset_window: the timing repair changed $moved cells of the start" }

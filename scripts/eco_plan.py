@@ -150,10 +150,14 @@ def main():
                 return pins["X"]
         return port
 
+    # New names are escaped as the layout database stores bus-like names
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     added_q = {}
     for key, name, existing in targets:
         if existing is None:
-            added_q[key] = new.cells[name][1]["Q"]
+            added_q[key] = escaped(new.cells[name][1]["Q"])
             if added_q[key] in start.driver or added_q[key] in start.loads or name in start.cells:
                 sys.exit(f"eco_plan: new register {name} or its net clashes with the start")
 
@@ -190,11 +194,11 @@ def main():
                 connections = []
                 for cell_pin, cell_net in sorted(pins.items()):
                     if cell_pin == pin:
-                        connections += [cell_pin, mapped]
+                        connections += [cell_pin, "{" + mapped + "}"]
                     elif bus_outputs(master)(cell_pin):
                         continue
                     else:
-                        connections += [cell_pin, resolve(cell_net, near)]
+                        connections += [cell_pin, "{" + resolve(cell_net, near) + "}"]
                 order.append(f"cell {master} {cell} {{{near}}} {{{' '.join(connections)}}}")
                 return mapped
         new_nets[net] = mapped
@@ -222,7 +226,7 @@ def main():
                 sys.exit(f"eco_plan: new register {key} has a reset")
             scanned = 0 if key in args.unscanned else 1
             data = resolve(pins["D"], near)
-            lines.append(f"register {{{name}}} {{{near}}} {scanned} {{{data}}} {{{added_q[key]}}}")
+            lines.append(f"register {{{escaped(name)}}} {{{near}}} {scanned} {{{data}}} {{{added_q[key]}}}")
         else:
             data = resolve(pins["D"], existing)
             lines.append(f"input {{{existing}}} D {{{data}}}")

@@ -830,6 +830,8 @@ def main():
     parser.add_argument("--design", help="design description that names the reset ports (designs/LEVEL.json)")
     parser.add_argument("--tie", action="append", default=[], help="input held at a value in shift, NAME=0|1")
     parser.add_argument("--model", action="append", default=[], help="extra cell or macro model")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="flip-flop that the design keeps off the chains, by its flat instance name")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds the simulation may take")
     arguments = parser.parse_args()
@@ -877,6 +879,12 @@ def main():
         extra = [bit for bit in graph.port_of if bit[0] == "scan_in" and bit[1] is not None and bit[1] >= arguments.chains]
         if extra:
             problems.append(f"the level has {len(extra) + arguments.chains} scan inputs, not {arguments.chains}")
+        for name in arguments.unscanned:
+            if name not in plain_flops:
+                problems.append(f"{name} is listed as kept off the chains but is no plain flip-flop of the level")
+            else:
+                say(f"{name} is kept off the chains, as listed")
+        plain_flops = [name for name in plain_flops if name not in arguments.unscanned]
         if plain_flops:
             problems.append(f"{len(plain_flops)} flip-flops are not scan flip-flops, such as {plain_flops[0]}")
         off_chain = [flat.instances[number][1] for number in scan_flops if number not in on_chain]
