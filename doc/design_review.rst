@@ -12,7 +12,8 @@ H1 to H3 from the review of the held-read skip of release 1.4, commit a0db9a1 (H
 observation with no failing case), rows J1 to J3 from the review of the
 supply feed of release 1.5 (J2 is answered with no change), and rows K1 to
 K3 from a reading of the hand-off package of release 1.5 as the SoC receives
-it.
+it, and rows L1 to L4 from the review of the resets of release 1.6 at a clock
+edge (L4 is answered with no change to the design).
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,39 @@ it.
      - The notes give the rating (11 years at 105 C), the headroom of the
        worst ratio and its cause, the feed at the strap ends.
      - "Integration notes", section "Supply currents and current density"
+   * - L1
+     - ``apb_presetn`` falls 50 ps before the ``apb_pclk`` edge that ends the
+       setup phase of a ``BANDS`` write. ``launch`` falls with the slave's
+       state while the request and holding registers, which the APB reset does
+       not clear, take it, so the core can make an access mixed from two.
+     - high
+     - The state and ``ready`` take the APB reset one cycle late, at a clock
+       edge, and the request rises one cycle after the setup phase only if no
+       APB reset came first.
+     - ``make check-reset-window``, APB reset cases
+   * - L2
+     - ``rst_n`` falls 50 ps before the same edge. The slave's state, ``pready``
+       and ``pslverr`` read the core reset and the request as data and resolve
+       apart, so the lost write can complete OKAY and ``pready`` can be
+       metastable at the SoC's master.
+     - high
+     - The APB side reads the core reset, the request and the acknowledge only
+       through registers that change at clock edges, and the response
+       registers have no reset.
+     - ``make check-reset-window``, core reset case
+   * - L3
+     - ``rst_n`` falls 50 ps before the edge that ends a ``COS[17]`` write's issue
+       cycle. The table's request registers take a mixed enable, address and
+       data, and the macro writes a mixed word at a mixed entry.
+     - high
+     - The table takes a register access through port registers without a
+       reset, loaded one cycle before the access can issue.
+     - ``make check-reset-window``, table case
+   * - L4
+     - A core reset in a run meets a band bank or view store write at its
+       request registers' edge.
+     - low
+     - None. Each run writes every word of these SRAMs before it reads it, so
+       a changed word is never used. The interface document says that their
+       words can change.
+     - reading of ``bp_band_acc`` and ``bp_view_store``, not simulated

@@ -9,13 +9,13 @@ constraints. You need only the ``rata_bp`` folder to place and time the block
 as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
-This package holds release 1.5, whose layouts, netlists and timing views are
-those of commit e48c57c and serve both speed grades, 125 MHz and 133 MHz. Only
+This package holds release 1.6, whose layouts, netlists and timing views are
+those of commit 1024ac5 and serve both speed grades, 125 MHz and 133 MHz. Only
 the constraints differ between the grades. The partition is that of release
-1.4. The top is the routed top of release 1.4 after a metal-only grid ECO,
-which runs its supply pins to the west and east edges of the outline. Its
-cells, signal wires and netlist are those of release 1.4, sign-off finds
-every slack as it was, and its GDS merges the 1.4 partition.
+1.4. The top is the routed top of release 1.5, whose supply pins run to the
+west and east edges of the outline, after a functional ECO that keeps each
+reset's registers clear of the other reset's edges. Its GDS merges the 1.4
+partition.
 
 The integration notes (``integration.rst``) and the interface document
 (``interface.rst``) come with this README. The integration notes give the
@@ -30,7 +30,7 @@ Contents
 three documents under a first line that names their source. The table names
 the make target that writes each file, and the database it comes from:
 ``build/bp_partition_read_skip`` for the partition and
-``build/rata_bp_wide_grid`` for the top. ``LEVEL`` stands for
+``build/rata_bp_reset_window`` for the top. ``LEVEL`` stands for
 ``bp_partition`` or ``rata_bp``.
 
 .. list-table::
@@ -43,23 +43,23 @@ the make target that writes each file, and the database it comes from:
    * - ``LEVEL/LEVEL.gds``
      - final layout with the kit's cells and SRAMs merged in, and at the top
        the partition's layout as well
-     - ``skip-part``, ``grid-top``
+     - ``skip-part``, ``rwin-top``
    * - ``LEVEL/LEVEL.v``
      - final netlist without fill cells, in which the top instantiates
        ``bp_partition`` as a module it does not define
-     - ``skip-part``, ``grid-top``
+     - ``skip-part``, ``rwin-top``
    * - ``LEVEL/LEVEL.lef``
      - abstract, with every layer that the level uses blocked over its
        outline, and the supply pins
-     - ``skip-part``, ``grid-top``
+     - ``skip-part``, ``rwin-top``
    * - ``LEVEL/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at each corner, each written in a session with that
        corner alone
-     - ``skip-part``, ``grid-top``
+     - ``skip-part``, ``rwin-top``
    * - ``LEVEL/LEVEL_slow_rc.spef``, ``LEVEL_typ_rc.spef``,
        ``LEVEL_fast_rc.spef``
      - extracted parasitics of each corner
-     - ``skip-part``, ``grid-top``
+     - ``skip-part``, ``rwin-top``
    * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
      - stand-alone constraints of the functional and the scan shift mode,
        125 MHz grade
@@ -231,19 +231,16 @@ the line below:
 
 .. code-block:: text
 
-   check_cells: PASS, 30808 instances under rata_bp in rata_bp/rata_bp.v
+   check_cells: PASS, 31513 instances under rata_bp in rata_bp/rata_bp.v
 
 Checks
 ------
 
-The layouts and views of this package passed these checks in the clean
-sign-off run of release 1.5 at commit e48c57c. As in releases 1.3 and 1.4,
-the 133 MHz grade's sign-off runs are open on testbench items alone. The
-checks of the package's documents were added afterwards and passed on a
-build whose layout, netlist, view and constraint files equal those of
-e48c57c, each GDS apart from the dates that its writer stamps
-(``make check-package-digest``). The commands run in the
-project's repository, and the files that they name are not in this package.
+The layouts and views of this package passed these checks in the sign-off runs
+of release 1.6 at commit 1024ac5. As in releases 1.3 to 1.5, the 133 MHz
+grade's sign-off runs are open on testbench items alone. The commands run in
+the project's repository, and the files that they name are not in this
+package.
 
 .. list-table::
    :header-rows: 1
@@ -253,12 +250,12 @@ project's repository, and the files that they name are not in this package.
      - Command
      - Result
    * - Sign-off, whole runs at both levels, 125 MHz
-     - ``signoff run signoff/bp_partition_wide_grid.toml``,
-       ``signoff run signoff/rata_bp_wide_grid.toml``
+     - ``signoff run signoff/bp_partition_reset_window.toml``,
+       ``signoff run signoff/rata_bp_reset_window.toml``
      - SIGNOFF PASS at both levels, each fed as its parent feeds it
    * - Sign-off, whole runs at both levels, 133 MHz
-     - ``signoff run signoff/bp_partition_wide_grid_133.toml``,
-       ``signoff run signoff/rata_bp_wide_grid_133.toml``
+     - ``signoff run signoff/bp_partition_reset_window_133.toml``,
+       ``signoff run signoff/rata_bp_reset_window_133.toml``
      - SIGNOFF OPEN at both levels, with every timing, power, drop, layout,
        frozen and design rule check passing
    * - Hand-off package
@@ -273,11 +270,14 @@ project's repository, and the files that they name are not in this package.
      - no instance outside the approved list in the synthesized and final
        netlists of both levels
    * - Equivalence
-     - ``make equiv-bp_partition_read_skip equiv-rata_bp_read_skip``
-     - the partition's final netlist and the top's netlist proved EQUIVALENT
-       to the RTL of release 1.4, after the partition's 1.2 netlist was
-       first found NOT-EQUIVALENT to it. The grid ECO leaves the top's
-       netlist byte for byte as it was.
+     - ``make equiv-bp_partition_read_skip equiv-rata_bp_reset_window``
+     - the partition's final netlist proved EQUIVALENT to the RTL of release
+       1.4, and the top's to the RTL of release 1.6, after the partition's 1.2
+       netlist and the top's 1.5 netlist were first found NOT-EQUIVALENT
+   * - Reset window
+     - ``make check-reset-window``
+     - with each reset 5 ps before the clock edge that takes an access, no
+       register that the reset does not clear sees its input change
    * - SRAM retention
      - ``make check-retention``
      - every word of the 21 SRAMs kept through a scan test

@@ -704,7 +704,8 @@ meant to act, and it holds the memory enable of every SRAM low.
        their reset values (``BANDS`` is 0x3F00 again)
      - an access waiting for the core, or started before the release has
        reached the APB domain, completes with ``pslverr`` and has no effect
-     - kept, with any ``COS`` write that had reached the table
+     - cosine table kept, with any ``COS`` write that had reached it; band
+       banks and view stores hold run data, which can change
    * - ``apb_presetn`` alone
      - not disturbed, a running slice goes on, and an access already passed
        to the core completes there
@@ -728,8 +729,8 @@ After power-up and after every scan test, bring the block up in this order:
    that the core's release has reached the APB domain.
 #. After power-up, write the whole cosine table, ``COS[0]`` to ``COS[255]`` at
    0x400 to 0x7FC, with the values of the specification (section "Cosine
-   table"). Each write takes seven or eight ``apb_pclk`` cycles, about 41 us
-   for the table at 50 MHz. After a scan test the table is still loaded.
+   table"). Written back to back, each write takes ten or eleven ``apb_pclk``
+   cycles, 51 to 57 us for the table at 50 MHz. After a scan test the table is still loaded.
 #. Write ``BANDS`` if the run is not a whole slice, and write 1 to
    ``CTRL.START``.
 
@@ -765,20 +766,25 @@ stops the computation once the band store is needed again.
 Register port
 -------------
 
-A register access takes five or six ``apb_pclk`` cycles, and a cosine-table
-access seven or eight, because each crosses into the core domain. Accesses
+A register access takes six or seven ``apb_pclk`` cycles, and a cosine-table
+access nine, because each crosses into the core domain. An access that starts
+right after the one before can take up to two cycles more, and one after a
+single idle cycle up to one more, while the handshake returns to zero. Accesses
 made while the core is in reset complete with ``pslverr``. The cosine table
 cannot be read or written while a run is in progress.
 
 Test
 ----
 
-Every flip-flop of the block is a scan flip-flop, 15,435 in all, on eight
-chains. Top chain k runs from ``scan_in[k]`` through a segment of the top's own
-flip-flops and then through two chains of partition ``u_part`` k/2, its chains
-0 and 1 for even k and 2 and 3 for odd k, to ``scan_out[k]``. There is no
-compression. The lengths below were traced and shifted by the project's scan
-shift check on the r32 netlist.
+Every flip-flop of the block but one is a scan flip-flop, 15,498 in all, on
+eight chains. ``u_index_gen.table_ready`` is kept off the chains so that it is
+low in the first cycle after test mode. Top chain k runs from ``scan_in[k]``
+through a segment of the top's own flip-flops and then through two chains of
+partition ``u_part`` k/2, its chains 0 and 1 for even k and 2 and 3 for odd k,
+to ``scan_out[k]``. There is no compression. The lengths below were traced and
+shifted by the project's scan shift check on the netlist of release 1.6. Chain
+0 is the longest because the 47 scanned registers of release 1.6 went into it,
+each just ahead of its neighbour.
 
 .. list-table::
    :header-rows: 1
@@ -790,11 +796,11 @@ shift check on the r32 netlist.
      - Falling edge
      - Shift cycles
    * - 0
-     - 1,930
-     - 691
-     - ``u_part0`` 0, 1 (1,239)
+     - 1,981
+     - 738
+     - ``u_part0`` 0, 1 (1,243)
      - 174
-     - 1,927
+     - 1,978
    * - 1
      - 1,929
      - 690
@@ -802,11 +808,11 @@ shift check on the r32 netlist.
      - 151
      - 1,926
    * - 2
-     - 1,930
+     - 1,934
      - 691
-     - ``u_part1`` 0, 1 (1,239)
+     - ``u_part1`` 0, 1 (1,243)
      - 173
-     - 1,927
+     - 1,931
    * - 3
      - 1,929
      - 690
@@ -814,11 +820,11 @@ shift check on the r32 netlist.
      - 142
      - 1,926
    * - 4
-     - 1,929
+     - 1,933
      - 690
-     - ``u_part2`` 0, 1 (1,239)
+     - ``u_part2`` 0, 1 (1,243)
      - 189
-     - 1,926
+     - 1,930
    * - 5
      - 1,930
      - 691
@@ -826,11 +832,11 @@ shift check on the r32 netlist.
      - 159
      - 1,927
    * - 6
-     - 1,929
+     - 1,933
      - 690
-     - ``u_part3`` 0, 1 (1,239)
+     - ``u_part3`` 0, 1 (1,243)
      - 175
-     - 1,926
+     - 1,930
    * - 7
      - 1,929
      - 690
@@ -838,14 +844,14 @@ shift check on the r32 netlist.
      - 149
      - 1,926
 
-The partition's chains hold 620, 619, 620 and 619 flip-flops. The falling-edge
+The partition's chains hold 620, 623, 620 and 619 flip-flops. The falling-edge
 flip-flops are the registers that capture SRAM read data at the macro pins,
 256 in each partition and 288 in the top. Each chain segment starts with one
 rising-edge flip-flop of the core clock, then takes all its falling-edge
 flip-flops, then the rising-edge ones. Every change of edge is therefore a
 half-cycle transfer of 20 ns, and no lockup latches are used. Each of the three
-falling-edge groups in a chain saves one shift cycle, so the longest chains
-need 1,927 cycles to load. The 86 flip-flops of the APB clock tree all lie in
+falling-edge groups in a chain saves one shift cycle, so the longest chain
+needs 1,978 cycles to load. The 89 flip-flops of the APB clock tree all lie in
 chain 0, and no chain ends on the first stage of a synchroniser.
 
 .. list-table::

@@ -178,7 +178,8 @@ You load the cosine table, write ``BANDS``, and write 1 to ``CTRL.START``. The
 block then raises ``s_axis_proj_tready`` whenever it can take a beat, and you
 stream the whole sinogram once for every band of the run, 16 batches a band.
 Pixels leave on the pixel stream as soon as each band is finished.
-``STATUS.BUSY`` falls after the last pixel of the run has been accepted.
+``STATUS.BUSY`` falls one ``clk`` cycle after the last pixel of the run has been
+accepted.
 
 Sizes at the planned ``LANES`` = 8:
 
@@ -222,7 +223,13 @@ else. The block keeps its own beat count and frames on it as follows.
   view store half; beats since the last complete group of eight are dropped.
 - no ``tlast`` on beat 2,047: ``STATUS.FRAME_ERR`` is set, the batch is
   complete, and every further beat is accepted and dropped up to and including
-  the next beat with ``tlast``.
+  the next beat with ``tlast``. On the last batch of a run nothing is dropped:
+  ``tready`` falls, and the next ``START`` frames from beat 0.
+
+After a framing error the block's batch count can be out of step with the
+producer's, so that the run ends before the producer's last batch or waits for
+beats that never come. Recover with a core reset, and restart the producer at
+beat 0 of a batch.
 
 A group of eight beats (two channels for every partition) is written into the
 view store in one write slot, and ``tready`` is low for one cycle after every
@@ -271,10 +278,13 @@ Registers
 ---------
 
 Registers sit in the ``clk`` domain and are reached through a request and
-acknowledge handshake from the APB slave. A register access takes five or six
-``apb_pclk`` cycles, setup phase included, and a ``COS`` access seven or eight.
+acknowledge handshake from the APB slave. A register access takes six or seven
+``apb_pclk`` cycles, setup phase included, and a ``COS`` access nine. An access
+that starts right after the one before can take up to two cycles more, and one
+after a single idle cycle up to one more, while the handshake returns to zero.
 Addresses not listed respond with ``pslverr`` and have no effect, and reads of
-them return zero. Unused bits read zero, and ``PROGRESS`` and ``RUN_CYCLES``
+them return zero. An access to an unlisted address takes as long as a register
+access. Unused bits read zero, and ``PROGRESS`` and ``RUN_CYCLES``
 reset to zero. Writes to read-only registers, and a ``CTRL`` write with
 ``START`` at 0, complete normally and do nothing. ``RUN_CYCLES`` is cleared by
 an accepted ``START`` and stops at all ones.
@@ -306,7 +316,10 @@ an accepted ``START`` and stops at all ones.
    * - 0x010
      - ``PROGRESS``
      - RO
-     - 5:0 band being accumulated, 11:8 batch being computed
+     - 5:0 band being accumulated, 11:8 batch being computed. Once the last
+       batch of a band has entered the chain, the next band with batch 0; after
+       the last band of a run, ``BAND_LAST`` with batch 0 until the next
+       ``START``
    * - 0x014
      - ``RUN_CYCLES``
      - RO
@@ -338,16 +351,19 @@ Resets
 
 ``rst_n`` alone resets the whole ``clk`` domain: any run is abandoned, the
 registers take their reset values, ``tready`` and ``m_axis_pix_tvalid`` are low,
-and a beat or pixel in flight is lost. The SRAM contents, including the cosine
-table, are kept. After a core reset you start a new run with the projection
-stream at beat 0 of the first batch. An APB access that is waiting for the core
+and a beat or pixel in flight is lost. The cosine table keeps its contents. The
+band banks and view stores hold only run data, which every run writes before it
+reads, and a core reset during a run can change words of them. After a core
+reset you start a new run with the projection stream at beat 0 of the first
+batch. An APB access that is waiting for the core
 when ``rst_n`` is asserted, or that starts while the core is in reset (including
 the first ``apb_pclk`` cycle after ``rst_n`` is released, until the release has
 reached the APB domain), completes with ``pslverr``. It has no effect, with one
 exception: a ``COS`` write that had already reached the table before the reset
-stays in the table, because the table is not reset. The
-request register of the crossing is cleared by ``rst_n``, so no request
-survives a core reset.
+stays in the table, because the table is not reset. Such an access completes
+within four ``apb_pclk`` cycles of the reset's assertion, or within two of its
+setup phase if it starts in reset. The request register of the crossing is
+cleared by ``rst_n``, so no request survives a core reset.
 
 ``apb_presetn`` alone resets the APB slave: an access in progress is abandoned
 and its response is lost. An access that had already been passed to the core
@@ -356,8 +372,17 @@ crossing's request, address and data registers or the acknowledge
 synchroniser. After an APB reset the slave accepts a new access only once the
 request and the synchronised acknowledge are both low, so that a reset at any
 phase of a handshake neither loses nor invents a core access. Until then the
-access phase waits with ``pready`` low. A running slice is not disturbed by an
-APB reset.
+access phase waits with ``pready`` low. An access that starts while
+``apb_presetn`` is asserted, or before its release has taken effect, waits with
+``pready`` low until the slave leaves its reset, and is then served as if it
+started then. The first access after an APB reset can take up to ten cycles
+more than usual, while the slave leaves its reset and the handshake that the
+reset cut returns to zero. A running slice is not disturbed by an APB reset.
+
+Either reset may be asserted at any phase of either clock, close to a clock
+edge included. An access then reaches the core whole or not at all, and a
+``COS`` write that meets a core reset leaves its entry old or new and every
+other entry as it was. ``pready`` is low from the assertion of ``apb_presetn``.
 
 Test
 ----

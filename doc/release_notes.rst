@@ -1,6 +1,30 @@
 Release notes
 =============
 
+Version 1.6
+-----------
+
+Version 1.6 keeps every register clear of the edges of a reset that it does
+not share, at this commit, with its layouts built by the scripts of commit
+1024ac5. An APB reset or a core reset asserted just before a clock edge could
+make the core perform an access mixed from two, complete a lost write with
+OKAY, or write a mixed word into the cosine table. ``eco/reset_window.patch``
+mends the APB slave, the core's response registers and the table's request
+path (specification, section "Clocks, resets and test"), and
+``make check-reset-window`` shows each case failing on release 1.5 and
+passing on release 1.6. The change is a functional ECO on the routed top of
+release 1.5, which rebuilds the input cones of 210 registers from the
+patched RTL's synthesis and adds 705 cells (``runs/reset_window.rst``). The
+partition is that of release 1.4. A register access takes one more
+``apb_pclk`` cycle than before and a ``COS`` access two more, and the
+interface document now gives the access times of close accesses, of the
+first access after a reset and of accesses that meet a core reset, together
+with the cases of ``PROGRESS``, ``STATUS.BUSY`` and framing that it left open.
+
+Both partition configurations give SIGNOFF PASS, at 133 MHz as well. Both
+top configurations pass every item but the ``rtl`` check, which stands
+pending on the tool, so the top is SIGNOFF OPEN at both grades.
+
 Version 1.5.1
 -------------
 

@@ -290,7 +290,35 @@ synchroniser, with asynchronous assertion and synchronous release. The core
 reset is also synchronised into the APB domain, where it clears the request
 register and makes every access complete with ``pslverr``.
 
-Every flip-flop is a scan flip-flop. A partition has four chains and the top
+From release 1.6 on, no register takes a signal that a reset it does not share
+changes between clock edges, unless a sample taken in the reset's window
+cannot matter. A reset synchroniser asserts its output at once, so such a
+register would otherwise let its bits resolve apart when a reset lands close
+to its clock edge. The APB slave has two reset groups: the request and holding
+registers, cleared by the core reset, and the state, response and ready
+registers, cleared by the APB reset. Each group reads the other, and each
+reset, only through registers that change at clock edges: ``apb_live``,
+``core_live`` and ``request_held`` take ``apb_rst_n``, ``core_rst_apb_n`` and
+the request one cycle late, and the acknowledge synchroniser has no reset. The
+state and ``ready`` take the APB reset from ``apb_live`` at a clock edge, and
+``pready`` is ``ready`` gated by the APB reset. The holding registers take an
+access at the end of its setup phase, and the request rises one cycle later
+only if ``apb_live`` is still high, so that an access that starts right after a
+short APB reset is made once. Each of the three single-stage registers has a
+whole ``apb_pclk`` cycle to settle before its value is used. The core's
+response registers have no reset and load once for each request, so that a
+core reset cannot change them while the slave takes them. The cosine table
+takes a register access through port registers without a reset, which load in
+the first cycle of ``cos_req``, one cycle before the access can be issued, so
+that the table's request registers see only values that change at clock edges.
+A core reset in the issue cycle therefore leaves the write whole. The band
+banks' and view stores' request registers still take signals that the core
+reset changes, because their words are run data that every run writes before
+it reads.
+
+Every flip-flop but ``table_ready`` is a scan flip-flop. ``table_ready`` takes
+``~test_mode`` and gates the cosine table's register access, so that the first
+clock edge after test mode cannot pass a scanned ``port_cos`` to the table. A partition has four chains and the top
 eight. In mode ``shift`` both clock ports carry the 25 MHz tester clock and are
 timed as one clock. ``test_mode`` forces every clock gate open and holds the
 resets inactive. No chain ends on a synchroniser's first stage.
@@ -698,3 +726,19 @@ arrays with 4,306 cuts as before, of which 657 lie on the top's own TopMetal1
 straps and 1,496 on the partitions' pins. The ECO adds no cell and changes no
 signal wire, and only ``VDD`` and ``VSS`` are rerouted (run record "Supply feed
 of release 1.5", section "Grid ECO"). The partition is that of release 1.4.
+
+Release 1.6 is the fourth, on the top's routed database of release 1.5 before
+fill. ``eco/reset_window.patch`` applies after the 1.2 and 1.4 patches
+(``make rwin-rtl``). Its changes reach 210 registers, 48 of them new, so the
+cells are not added by hand. ``scripts/eco_plan.py`` takes the input cone of
+each changed register from the synthesis of the patched RTL, down to registers,
+ports and macro pins that the start has, and ``flow/reset_window.tcl`` builds
+it beside the register: 511 cells, the 48 registers and 86 ties. Each new
+register takes its neighbour's scan enable and chain position, except
+``table_ready``, and a new clock leaf from the parent of its neighbour's leaf,
+because every leaf of the start already drives eight sinks, the fanout limit.
+The 529 cells of the old cones are left in place, driving nothing, so that no
+cell of the start moves. Buffers are added where the new cones overload a net,
+and the new paths are repaired to the 133 MHz grade's 0.5 ns margin with every
+cell of the start untouched (run record "Reset window of release 1.6"). The
+partition is that of release 1.4.

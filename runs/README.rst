@@ -466,6 +466,17 @@ on the working tree just before that commit.
      - 0
      - 604,239
      - `supply feed of release 1.5 <grid_feed.rst>`_
+   * - 1.6 top
+     - top
+     - 1024ac5
+     - functional ECO on the 1.5 top, GDS
+     - +0.560
+     - 0
+     - +0.048
+     - n/a
+     - 0
+     - 613,708
+     - `reset window of release 1.6 <reset_window.rst>`_
 
 Release 1.3 made no layout run. It signs off r31 and r32 at a second speed
 grade, with ``clk`` at 7.5 ns, in the sign-off runs ``bp_partition_133`` and
@@ -510,3 +521,12 @@ hand-off package that it writes holds the same layout, netlist, view and
 constraint files, each GDS apart from its dates (`hand-off package of release
 1.5.1 <handoff_package.rst>`_). ``.ci/run`` at e5731d1 passed in 1,523 s
 with no other run on the machine.
+
+Release 1.6 made one layout run, the 1.6 top in ``build/rata_bp_reset_window``.
+It is a functional ECO on the 1.5 top's routed database before fill, which
+rebuilds the input cones of the 210 registers that the patch changes from the
+patched RTL's synthesis, adds 705 cells, leaves 529 cells of the old cones
+driving nothing and moves no cell of the start. Its WNS and hold are the
+stage's own timer's. Both grades are signed off in ``bp_partition_reset_window``,
+``rata_bp_reset_window`` and their ``_133`` configurations (`reset window of
+release 1.6 <reset_window.rst>`_).

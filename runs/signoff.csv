@@ -51,6 +51,32 @@ bp_partition_read_skip_133,setup_slack_ns,0.171799
 bp_partition_read_skip_133,synth_cells,11409
 bp_partition_read_skip_133,timed_endpoints,10522
 bp_partition_read_skip_133,wire_length_um,780102
+bp_partition_reset_window,bench_updates_per_cycle,28.77
+bp_partition_reset_window,cell_area_um2,272160
+bp_partition_reset_window,core_area_um2,1.04404e+06
+bp_partition_reset_window,die_area_um2,1.0624e+06
+bp_partition_reset_window,excepted_endpoints,0
+bp_partition_reset_window,exceptions,4
+bp_partition_reset_window,hold_slack_ns,0.095098
+bp_partition_reset_window,period_ns,8
+bp_partition_reset_window,power_mw,30.4798
+bp_partition_reset_window,setup_slack_ns,0.654617
+bp_partition_reset_window,synth_cells,11409
+bp_partition_reset_window,timed_endpoints,10522
+bp_partition_reset_window,wire_length_um,780102
+bp_partition_reset_window_133,bench_updates_per_cycle,28.77
+bp_partition_reset_window_133,cell_area_um2,272160
+bp_partition_reset_window_133,core_area_um2,1.04404e+06
+bp_partition_reset_window_133,die_area_um2,1.0624e+06
+bp_partition_reset_window_133,excepted_endpoints,0
+bp_partition_reset_window_133,exceptions,4
+bp_partition_reset_window_133,hold_slack_ns,0.095098
+bp_partition_reset_window_133,period_ns,7.5
+bp_partition_reset_window_133,power_mw,32.3023
+bp_partition_reset_window_133,setup_slack_ns,0.171799
+bp_partition_reset_window_133,synth_cells,11409
+bp_partition_reset_window_133,timed_endpoints,10522
+bp_partition_reset_window_133,wire_length_um,780102
 bp_partition_sram_idle,bench_updates_per_cycle,28.77
 bp_partition_sram_idle,cell_area_um2,271108
 bp_partition_sram_idle,core_area_um2,1.04404e+06
@@ -146,6 +172,34 @@ rata_bp_read_skip_133,setup_slack_ns,0.112425
 rata_bp_read_skip_133,synth_cells,24181
 rata_bp_read_skip_133,timed_endpoints,25288
 rata_bp_read_skip_133,wire_length_um,2.78861e+06
+rata_bp_reset_window,bench_updates_per_cycle,28.77
+rata_bp_reset_window,cell_area_um2,613708
+rata_bp_reset_window,core_area_um2,1.63142e+06
+rata_bp_reset_window,die_area_um2,6.13767e+06
+rata_bp_reset_window,excepted_endpoints,348
+rata_bp_reset_window,exceptions,12
+rata_bp_reset_window,hold_slack_ns,0.071441
+rata_bp_reset_window,max_delays_ns,8
+rata_bp_reset_window,period_ns,8
+rata_bp_reset_window,power_mw,183.872
+rata_bp_reset_window,setup_slack_ns,0.612424
+rata_bp_reset_window,synth_cells,24286
+rata_bp_reset_window,timed_endpoints,25436
+rata_bp_reset_window,wire_length_um,2.85091e+06
+rata_bp_reset_window_133,bench_updates_per_cycle,28.77
+rata_bp_reset_window_133,cell_area_um2,613708
+rata_bp_reset_window_133,core_area_um2,1.63142e+06
+rata_bp_reset_window_133,die_area_um2,6.13767e+06
+rata_bp_reset_window_133,excepted_endpoints,348
+rata_bp_reset_window_133,exceptions,12
+rata_bp_reset_window_133,hold_slack_ns,0.071441
+rata_bp_reset_window_133,max_delays_ns,7.5
+rata_bp_reset_window_133,period_ns,7.5
+rata_bp_reset_window_133,power_mw,195.039
+rata_bp_reset_window_133,setup_slack_ns,0.112425
+rata_bp_reset_window_133,synth_cells,24286
+rata_bp_reset_window_133,timed_endpoints,25436
+rata_bp_reset_window_133,wire_length_um,2.85091e+06
 rata_bp_sram_idle,bench_updates_per_cycle,28.77
 rata_bp_sram_idle,cell_area_um2,604239
 rata_bp_sram_idle,core_area_um2,1.63142e+06
