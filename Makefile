@@ -132,7 +132,7 @@ DESIGN_GRADE ?= $(DESIGN_CHECKED)_133
 CHECKED_SRC ?= $(BUILD)/reset_window
 GRADE_CONFIG ?= $(CHECKED)_133
 BENCH_FAULTS ?= tests/faults/reset_window_cos_gate.patch tests/faults/reset_window_no_half.patch
-PORT_BUDGETS ?= runs/port_budgets_133$(PART_CHECKED).txt
+PORT_BUDGETS ?= runs/port_budgets_133$(if $(filter _$(RWIN),$(CHECKED)),$(CHECKED),$(PART_CHECKED)).txt
 checked_folder = $(if $(filter bp_partition,$(1)),bp_partition$(PART_CHECKED),$(1)$(CHECKED))
 
 # Sources and views of the changed levels
@@ -463,7 +463,8 @@ check-targets: $(PART_DIR)/8_final.def $(TOP_DIR)/8_final.def \
 # Checks of the 133 MHz grade on the layouts under check
 # Flat timing at 7.5 ns across every partition edge, the partition's budgets
 # derived again from it, which must equal the committed derivation of the same
-# layouts (runs/port_budgets_133.txt for 1.2, _read_skip for 1.4) and the
+# layouts (runs/port_budgets_133.txt for 1.2, _read_skip for 1.4 and
+# _reset_window for 1.6) and the
 # grade's constraints, and the targets that read the grade's sign-off runs
 # (power and static IR drop). The other targets do not depend on the grade,
 # and the insertion delay is held to a third of the period, as at 125 MHz.
@@ -604,16 +605,10 @@ ci:
 	@echo "ci: testbench, coverage and mutants on the RTL"
 	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bp_partition_function
 	signoff run signoff/rata_bp.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rata_bp_function
-	@echo "ci: testbench of release 1.6 at both grades"
-	$(MAKE) rwin-rtl
-	signoff run signoff/rata_bp_$(RWIN).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_function
-	signoff run signoff/rata_bp_$(RWIN)_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_$(GRADE)_function
-	@echo "ci: lock and design of the partition's configurations of releases 1.4 and 1.6"
+	@echo "ci: lock and design of the partition's configurations of release 1.4"
 	$(MAKE) skip-rtl
 	signoff run signoff/bp_partition_$(SKIP).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_function
 	signoff run signoff/bp_partition_$(SKIP)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(SKIP)_$(GRADE)_function
-	signoff run signoff/bp_partition_$(RWIN).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_function
-	signoff run signoff/bp_partition_$(RWIN)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_$(GRADE)_function
 	@echo "ci: layout of both levels through detailed routing"
 	$(MAKE) finish-part finish-top
 	@$(call expect_fail,python3 scripts/flow_gate.py --build tests/checks/flow_gate_bad bp_partition,flow_gate)
@@ -623,6 +618,11 @@ ci:
 	$(MAKE) skip-part skip-top
 	$(MAKE) grid-top grid-sources
 	$(MAKE) rwin-top
+	@echo "ci: testbench of release 1.6 at both grades, whose configurations read the feed points"
+	signoff run signoff/rata_bp_$(RWIN).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_function
+	signoff run signoff/rata_bp_$(RWIN)_$(GRADE).toml --only lock,design,bench --out $(CI_DIR)/rata_bp_$(RWIN)_$(GRADE)_function
+	signoff run signoff/bp_partition_$(RWIN).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_function
+	signoff run signoff/bp_partition_$(RWIN)_$(GRADE).toml --only lock,design --out $(CI_DIR)/bp_partition_$(RWIN)_$(GRADE)_function
 	@echo "ci: constraints and layout checks"
 	signoff run signoff/bp_partition.toml --early $(BUILD)/bp_partition/4_place.def --out $(CI_DIR)/bp_partition_early
 	signoff run signoff/rata_bp.toml --early $(BUILD)/rata_bp/4_place.def --out $(CI_DIR)/rata_bp_early
