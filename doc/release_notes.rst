@@ -5,7 +5,7 @@ Version 1.6
 -----------
 
 Version 1.6 keeps every register clear of the edges of a reset that it does
-not share, at this commit, with its layouts built by the scripts of commit
+not share, at commit f603ea4, with its layouts built by the scripts of commit
 1024ac5. An APB reset or a core reset asserted just before a clock edge could
 make the core perform an access mixed from two, complete a lost write with
 OKAY, or write a mixed word into the cosine table. ``eco/reset_window.patch``

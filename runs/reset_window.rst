@@ -270,6 +270,23 @@ patched RTL from reset, after the 1.5 top was found NOT-EQUIVALENT to it
 two ``rtl`` items stand in ``signoff/pending`` with a reason that starts with
 ``tool:``.
 
+Project checks
+--------------
+
+On the same build: ``make check-scan`` (15,498 scan flip-flops on eight
+chains, ``table_ready`` listed off them), ``check-four-state``,
+``check-retention``, ``check-cells``, ``check-flat-timing`` (worst chain hop
++2.760 ns), ``check-hold`` (hold buffers 0.913% of the top's cell area),
+``check-start``, ``check-targets``, ``check-grade`` (flat timing at 7.5 ns,
+budgets, bench at 7.5 ns), ``check-read-count`` (70.4%), ``check-handoff``
+(every view arc within 0.0132 ns), ``check-grid-current`` (worst 0.627 of the
+limit at the top, 0.666 at 133 MHz), ``flow-vs-signoff``,
+``check-reset-window`` and ``equiv-rata_bp_reset_window`` on the final netlist
+passed, each after rejecting its bad input. ``check-grade`` first stopped on
+the budget derivation, whose figures move by up to 1 ps against release 1.4's;
+``runs/port_budgets_133_reset_window.txt`` is the derivation of these layouts.
+``make clock-edge-probe`` was not run.
+
 Open
 ----
 
