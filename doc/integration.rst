@@ -703,7 +703,9 @@ meant to act, and it holds the memory enable of every SRAM low.
      - any run is abandoned, a beat or pixel in flight is lost, registers take
        their reset values (``BANDS`` is 0x3F00 again)
      - an access waiting for the core, or started before the release has
-       reached the APB domain, completes with ``pslverr`` and has no effect
+       reached the APB domain, completes with ``pslverr`` and has no effect;
+       one that the core had already answered can complete without
+       ``pslverr`` within three cycles, with the effect it had before the reset
      - cosine table kept, with any ``COS`` write that had reached it; band
        banks and view stores hold run data, which can change
    * - ``apb_presetn`` alone
@@ -736,8 +738,9 @@ After power-up and after every scan test, bring the block up in this order:
 
 The table is not touched by either reset or by a scan test that leaves test
 mode as in `Test`_, so it needs loading again only after a power cycle. The
-view and band SRAMs also keep their contents, but every run rewrites what it
-reads. Release 1.1 and earlier let scan shift and capture write every SRAM, so
+view and band SRAMs keep their contents through an APB reset and a scan test,
+and a core reset during a run can change words of them, but every run rewrites
+what it reads. Release 1.1 and earlier let scan shift and capture write every SRAM, so
 with those releases the table must be loaded again after every scan test.
 
 Projection producer
@@ -767,11 +770,12 @@ Register port
 -------------
 
 A register access takes six or seven ``apb_pclk`` cycles, and a cosine-table
-access nine, because each crosses into the core domain. An access that starts
-right after the one before can take up to two cycles more, and one after a
-single idle cycle up to one more, while the handshake returns to zero. Accesses
-made while the core is in reset complete with ``pslverr``. The cosine table
-cannot be read or written while a run is in progress.
+access nine, because each crosses into the core domain. A ``COS`` access that
+is refused because a run is in progress takes as long as a register access. An
+access that starts right after the one before can take up to two cycles more,
+and one after a single idle cycle up to one more, while the handshake returns
+to zero. Accesses made while the core is in reset complete with ``pslverr``.
+The cosine table cannot be read or written while a run is in progress.
 
 Test
 ----

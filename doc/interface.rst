@@ -279,15 +279,16 @@ Registers
 
 Registers sit in the ``clk`` domain and are reached through a request and
 acknowledge handshake from the APB slave. A register access takes six or seven
-``apb_pclk`` cycles, setup phase included, and a ``COS`` access nine. An access
-that starts right after the one before can take up to two cycles more, and one
-after a single idle cycle up to one more, while the handshake returns to zero.
-Addresses not listed respond with ``pslverr`` and have no effect, and reads of
-them return zero. An access to an unlisted address takes as long as a register
-access. Unused bits read zero, and ``PROGRESS`` and ``RUN_CYCLES``
-reset to zero. Writes to read-only registers, and a ``CTRL`` write with
-``START`` at 0, complete normally and do nothing. ``RUN_CYCLES`` is cleared by
-an accepted ``START`` and stops at all ones.
+``apb_pclk`` cycles, setup phase included, and a ``COS`` access nine. A ``COS``
+access that is refused because a run is in progress takes as long as a register
+access. An access that starts right after the one before can take up to two
+cycles more, and one after a single idle cycle up to one more, while the
+handshake returns to zero. Addresses not listed respond with ``pslverr`` and
+have no effect, and reads of them return zero. An access to an unlisted address
+takes as long as a register access. Unused bits read zero, and ``PROGRESS`` and
+``RUN_CYCLES`` reset to zero. Writes to read-only registers, and a ``CTRL``
+write with ``START`` at 0, complete normally and do nothing. ``RUN_CYCLES`` is
+cleared by an accepted ``START`` and stops at all ones.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +356,18 @@ and a beat or pixel in flight is lost. The cosine table keeps its contents. The
 band banks and view stores hold only run data, which every run writes before it
 reads, and a core reset during a run can change words of them. After a core
 reset you start a new run with the projection stream at beat 0 of the first
-batch. An APB access that is waiting for the core
-when ``rst_n`` is asserted, or that starts while the core is in reset (including
-the first ``apb_pclk`` cycle after ``rst_n`` is released, until the release has
-reached the APB domain), completes with ``pslverr``. It has no effect, with one
-exception: a ``COS`` write that had already reached the table before the reset
-stays in the table, because the table is not reset. Such an access completes
-within four ``apb_pclk`` cycles of the reset's assertion, or within two of its
-setup phase if it starts in reset. The request register of the crossing is
-cleared by ``rst_n``, so no request survives a core reset.
+batch. An APB access that is waiting for the core when ``rst_n`` is asserted, or
+that starts while the core is in reset (including the first ``apb_pclk`` cycle
+after ``rst_n`` is released, until the release has reached the APB domain),
+completes with ``pslverr``. An access that the core had already answered when
+``rst_n`` is asserted can instead complete without ``pslverr``, within three
+``apb_pclk`` cycles of the assertion, with the effect that it had before the
+reset. An access that completes with ``pslverr`` does so within four
+``apb_pclk`` cycles of the reset's assertion, or within two of its setup phase
+if it starts in reset, and has no effect, with one exception: a ``COS`` write
+that had already reached the table before the reset stays in the table, because
+the table is not reset. The request register of the crossing is cleared by
+``rst_n``, so no request survives a core reset.
 
 ``apb_presetn`` alone resets the APB slave: an access in progress is abandoned
 and its response is lost. An access that had already been passed to the core
@@ -379,10 +383,12 @@ started then. The first access after an APB reset can take up to ten cycles
 more than usual, while the slave leaves its reset and the handshake that the
 reset cut returns to zero. A running slice is not disturbed by an APB reset.
 
-Either reset may be asserted at any phase of either clock, close to a clock
-edge included. An access then reaches the core whole or not at all, and a
-``COS`` write that meets a core reset leaves its entry old or new and every
-other entry as it was. ``pready`` is low from the assertion of ``apb_presetn``.
+Either reset may be asserted at any phase of either clock, close to a clock edge
+included. An access then reaches the core whole or not at all, and a ``COS``
+write that meets a core reset leaves its entry old or new and every other entry
+as it was, provided that the APB master changes its outputs only at rising edges
+of ``apb_pclk``, also when ``apb_presetn`` is asserted. ``pready`` is low from
+the assertion of ``apb_presetn``.
 
 Test
 ----

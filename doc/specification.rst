@@ -288,7 +288,8 @@ the request is high. Crossing paths are bounded by ``set_max_delay`` of one core
 period with ``set_false_path -hold``. Each domain has its own reset
 synchroniser, with asynchronous assertion and synchronous release. The core
 reset is also synchronised into the APB domain, where it clears the request
-register and makes every access complete with ``pslverr``.
+register and makes every access that the core has not answered complete with
+``pslverr``.
 
 From release 1.6 on, no register takes a signal that a reset it does not share
 changes between clock edges, unless a sample taken in the reset's window

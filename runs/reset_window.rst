@@ -150,6 +150,23 @@ The request's extra cycle and the table's two ``clk`` cycles add one or two
 ``apb_pclk`` cycles to an access. The sweep is not exhaustive: a phase it
 missed can add a cycle.
 
+A second sweep of release 1.6 in the project's simulator (clk 8 ns,
+``apb_pclk`` 20.017 ns) measured two cases that the table above leaves out:
+
+- 300 ``COS`` reads and writes at random entries while ``BUSY`` is 1, with one
+  to three idle cycles before each, all completed with ``pslverr`` in 6 or 7
+  cycles, as 300 ``ID`` reads did in the same conditions. The register block
+  refuses them without reaching the table (``bp_core_regs``).
+- An ``ID`` read and a ``COS[5]`` write with ``rst_n`` asserted at 400 offsets
+  from 0 to 140 ns after the setup phase began. 159 reads and 59 writes that
+  the core had already answered completed without ``pslverr``, 1 to 3 rising
+  edges after the assertion, the reads returning 0x5242_0008 and the writes
+  staying in the table. The others completed with ``pslverr`` 3 or 4 edges after
+  the assertion; 125 of those writes had reached the table and stayed in it.
+
+The bench of this sweep is not in the repository. It counts cycles from the
+assertion as the rising edges after it up to and including the completing edge.
+
 The ECO stage
 -------------
 
