@@ -9,13 +9,14 @@ constraints. You need only the ``rata_bp`` folder to place and time the block
 as a macro. The ``bp_partition`` folder serves flat timing of the top and
 checks inside the partition.
 
-This package holds release 1.6, whose layouts, netlists and timing views are
-those of commit 1024ac5 and serve both speed grades, 125 MHz and 133 MHz. Only
-the constraints differ between the grades. The partition is that of release
-1.4. The top is the routed top of release 1.5, whose supply pins run to the
-west and east edges of the outline, after a functional ECO that keeps each
-reset's registers clear of the other reset's edges. Its GDS merges the 1.4
-partition.
+This package holds release 1.6.1, whose documents correct those of release 1.6
+and whose layouts, netlists and timing views are those of release 1.6, built
+by the scripts of commit 1024ac5. They serve both speed grades, 125 MHz and
+133 MHz. Only the constraints differ between the grades. The partition is that
+of release 1.4. The top is the routed top of release 1.5, whose supply pins
+run to the west and east edges of the outline, after a functional ECO that
+keeps each reset's registers clear of the other reset's edges. Its GDS merges
+the 1.4 partition.
 
 The integration notes (``integration.rst``) and the interface document
 (``interface.rst``) come with this README. The integration notes give the
