@@ -4,8 +4,8 @@ Release notes
 Version 1.6.1
 -------------
 
-Version 1.6.1 changes the interface document, the integration notes and the
-specification alone. They now give the time of a ``COS`` access that is
+Version 1.6.1, at commit 898a0b9, changes the interface document, the
+integration notes and the specification alone. They now give the time of a ``COS`` access that is
 refused during a run, say that an access which the core had already answered
 when ``rst_n`` is asserted can complete without ``pslverr``, hold the promise
 that an access reaches the core whole or not at all to an APB master that
@@ -13,7 +13,8 @@ changes its outputs only at ``apb_pclk`` edges, and say that a core reset
 during a run can change words of the view and band SRAMs
 (``runs/reset_window.rst``, section "Access times"). The RTL, layouts,
 netlists, views and constraints are those of version 1.6, so every figure of
-version 1.6 stands.
+version 1.6 stands. ``.ci/run`` passed at 898a0b9 in 38 minutes, with an empty
+``HOME``.
 
 Version 1.6
 -----------

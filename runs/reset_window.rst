@@ -286,6 +286,8 @@ patched RTL from reset, after the 1.5 top was found NOT-EQUIVALENT to it
 (``make equiv-rata_bp_reset_window``), and sign-off's ``equiv`` passes, so the
 two ``rtl`` items stand in ``signoff/pending`` with a reason that starts with
 ``tool:``.
+A second run of the ``rtl`` check alone (``--only rtl``) on the same build
+with the same sign-off version, at commit 11f67cc, gave the same two items.
 
 Project checks
 --------------
